@@ -1,0 +1,299 @@
+Trellis detector interface
+==========================
+
+This document gives what you see at the ports and registers of ``trellis_det``, in enough detail to verify the
+block from it. The arithmetic and the pass schedule are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.176 ns
+   * - ``rst_n``
+     - in
+     - 1
+     -
+     - core reset, active low, asserted asynchronously, at least 32 ``clk`` cycles
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register-port clock, 5.0 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     -
+     - register-port reset, active low, at least 4 ``reg_clk`` cycles
+   * - ``smp_data``
+     - in
+     - 24
+     - ``clk``
+     - four samples, lane k (bits 6k + 5 to 6k) is sample 4n + k of beat n
+   * - ``smp_first``
+     - in
+     - 1
+     - ``clk``
+     - marks the first beat of a sector
+   * - ``smp_valid``, ``smp_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - sample handshake
+   * - ``apr_data``
+     - in
+     - 48
+     - ``clk``
+     - lane e (bits 6e + 5 to 6e) is the a priori value for engine e at one segment position
+   * - ``apr_first``
+     - in
+     - 1
+     - ``clk``
+     - marks the first beat (position 0) of a pass's a priori stream
+   * - ``apr_stop``
+     - in
+     - 1
+     - ``clk``
+     - a beat that ends the sector; its data is ignored
+   * - ``apr_valid``, ``apr_ready``
+     - in, out
+     - 1, 1
+     - ``clk``
+     - a priori handshake
+   * - ``ext_data``
+     - out
+     - 48
+     - ``clk``
+     - lane e is engine e's extrinsic value at one segment position
+   * - ``ext_first``
+     - out
+     - 1
+     - ``clk``
+     - marks the first beat (position 0) of a pass
+   * - ``ext_valid``, ``ext_ready``
+     - out, in
+     - 1, 1
+     - ``clk``
+     - extrinsic handshake
+   * - ``reg_sel``, ``reg_enable``, ``reg_write``
+     - in
+     - 1 each
+     - ``reg_clk``
+     - register access control
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``reg_clk``
+     - byte address, bits 1 and 0 zero
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid with ``reg_ready`` on a read
+   * - ``reg_ready``
+     - out
+     - 1
+     - ``reg_clk``
+     - ends the access phase
+   * - ``reg_slverr``
+     - out
+     - 1
+     - ``reg_clk``
+     - error response, valid with ``reg_ready``
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable and clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 9, 9
+     -
+     - scan chains, 0 to 7 in the ``clk`` domain, 8 in the ``reg_clk`` domain
+
+Streams
+-------
+
+The three streams use a valid and ready handshake. A beat is transferred in a cycle in which both are high, the
+sender must not withdraw a beat once valid is high, and no ready is high while the logic behind it is in reset.
+
+Samples
+~~~~~~~
+
+A sector is 9,216 beats, and its first beat carries ``smp_first``. The sample distributor sends beats 1152e to
+1152e + 1151 to engine e. ``smp_ready`` is high when the core is out of reset and the next bank can take the sector,
+and it falls after the last beat of a sector until that sector's pass 0 starts. At the sustained rate the FIR is
+therefore held off while passes of the previous sector continue.
+
+A priori values
+~~~~~~~~~~~~~~~
+
+A pass's a priori stream is 4,608 beats, beat n holding position n of every segment, and its first beat carries
+``apr_first``. ``apr_ready`` is low while a pass runs, because the pass may still read the bank. When every engine
+has finished a pass, the link opens for the LDPC decoder's answer, which is one of these:
+
+* the stream for the next pass, starting with a beat with ``apr_first``
+* one beat with ``apr_stop``, which ends the sector
+
+The next pass starts as soon as positions 0 to 143 (words 0 to 7) are written in every engine. From then on the
+engines stall whenever the acquisition would read a word that is not yet written, so the stream may arrive at any
+rate. ``apr_ready`` stays low after the stream's last beat until the pass that uses it has finished.
+
+Extrinsic values
+~~~~~~~~~~~~~~~~
+
+Each pass gives 4,608 beats, the first with ``ext_first``. The beats leave through a 16-entry FIFO. When
+``ext_ready`` is low long enough to fill the FIFO, all engines stall together, and no beat is lost or repeated.
+
+Registers
+---------
+
+Accesses use two phases on ``reg_clk``. In the setup phase ``reg_sel`` is high and ``reg_enable`` low. In the
+access phase both are high, and the phase ends in the cycle in which ``reg_ready`` is high. ``reg_addr``,
+``reg_write`` and ``reg_wdata`` must stay stable until then. Each access crosses into the core clock domain and back,
+so it takes several ``reg_clk`` cycles.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x54440100
+     - block identifier, version 1.0
+   * - 0x004
+     - TAPS
+     - RW
+     - 0x00000000
+     - h0 in bits 5 to 0, h1 in 11 to 6, h2 in 17 to 12, h3 in 23 to 18, h4 in 29 to 24, each signed
+   * - 0x008
+     - SCALE
+     - RW
+     - 0x00000003
+     - channel-cost shift in bits 2 to 0
+   * - 0x00C
+     - STATUS
+     - RO
+     - 0x00000000
+     - bit 0 pass running, bit 1 next bank full, bit 2 sector active, bits 7 to 4 pass number of the active sector
+       (stays at 15 beyond)
+   * - 0x010
+     - SECTORS
+     - RO
+     - 0x00000000
+     - sectors ended, wraps
+   * - 0x014
+     - PASSES
+     - RO
+     - 0x00000000
+     - passes finished, wraps
+   * - 0x018
+     - ERRORS
+     - W1C
+     - 0x00000000
+     - bit 0 sample beat discarded, bit 1 sector restarted by ``smp_first``, bit 2 a priori beat discarded,
+       bit 3 a priori stream restarted by ``apr_first``
+
+Unused bits read as zero and are ignored on writes. An access to any other offset, an access with ``reg_addr``
+bits 1 and 0 not zero, and a write to an RO register end with ``reg_slverr`` and have no effect.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - TAPS or SCALE written while a pass runs, or while a sector is being received
+     - The registers change at once and read back the new value. The detector captures them with the next sector's
+       first accepted sample beat, so the sector in progress and every pass already started keep their values.
+   * - TAPS written twice before a sector's first beat
+     - The later value is used.
+   * - ERRORS cleared by a write in the same core cycle as a new error event of the same bit
+     - The bit stays set.
+   * - A priori beats offered while a pass runs
+     - ``apr_ready`` is low, and the beats wait.
+   * - A beat without ``apr_first`` or ``apr_stop`` when the link expects a first beat
+     - It is accepted and discarded, and ERRORS bit 2 is set.
+   * - ``apr_first`` in the middle of a stream
+     - The stream restarts at position 0 with this beat, and ERRORS bit 3 is set.
+   * - ``apr_stop`` in the middle of a stream
+     - It is taken as an ordinary beat of the stream and its data is written. The sector ends only by an
+       ``apr_stop`` beat in place of a first beat.
+   * - A sector offered while passes of the previous sector run
+     - It is written into the next bank while ``smp_ready`` is high. After its last beat ``smp_ready`` falls until
+       its pass 0 starts.
+   * - A sample beat without ``smp_first`` at the start of a sector, for example after a reset
+     - It is accepted and discarded, and ERRORS bit 0 is set.
+   * - ``smp_first`` in the middle of a sector
+     - The partial sector is dropped, the sector restarts at position 0 with this beat, and ERRORS bit 1 is set.
+   * - A register access while the core is in reset
+     - It ends with ``reg_slverr`` and has no effect.
+   * - A register access in progress when the core reset is asserted
+     - It ends with ``reg_slverr``. A write that the core had already made is cleared by the reset.
+   * - A register access that starts in the first cycles after ``rst_n`` rises
+     - It ends with ``reg_slverr`` and no effect while the port still sees the core in reset, else normally. Which
+       one depends on the phase of the two clocks, so the order is free, and a write is made exactly once or not at all.
+   * - A register access during a register-port reset
+     - ``reg_ready`` stays low. An access already handed to the core is made once or not at all.
+   * - A register access that starts in the first cycle after ``reg_rst_n`` rises
+     - ``reg_ready`` stays low until the port has left reset, and then the access completes normally.
+
+Resets
+------
+
+A core reset alone clears the engines, the scheduler, the sample distributor, both links, the extrinsic FIFO, the
+metric exchange and the register file, and leaves the register port running. The sector in progress is lost, and the
+LDPC decoder must drop it too. After the reset the first sample beat accepted must carry ``smp_first`` and the first
+a priori beat of a pass ``apr_first``. Beats without the marker are discarded.
+
+A register-port reset alone clears the port and its half of the handshake, and leaves the core running.
+
+Timing at the ports
+-------------------
+
+Port delays count from the mean clock arrival at the block's registers, which stands for a neighbour whose clock is
+balanced to the same insertion delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the block, in and out
+   * - ``smp_*``
+     - ``clk``
+     - 420 ps
+   * - ``apr_*``, ``ext_*``
+     - ``clk``
+     - 590 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.5 ns
+   * - every port in scan shift
+     -
+     - 3.0 ns
+
+Every port is registered inside the block, and every input is meant to be driven from a register of the
+neighbour and every output to end at one.

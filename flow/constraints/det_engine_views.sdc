@@ -1,0 +1,48 @@
+# det_engine timing views
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+create_clock -name clk -period 1176 [get_ports clk]
+
+# Uncertainty and derates
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Loads
+# Leave the inputs without a driving cell, because the view writer would count the clock driver into every arc.
+set_load 10 [all_outputs]
+
+# Reference point
+set spine [at_mean_arrival clk]
+
+# Reset and control from the scheduler
+set_input_delay {*}$spine -max 500 [get_ports {rst_n ctl_* cfg_*}]
+set_input_delay {*}$spine -min 0 [get_ports {rst_n ctl_* cfg_*}]
+set_output_delay {*}$spine -max 500 [get_ports {sts_*}]
+set_output_delay {*}$spine -min 0 [get_ports {sts_*}]
+
+# Samples and a priori values
+set_input_delay {*}$spine -max 500 [get_ports {smp_* apr_*}]
+set_input_delay {*}$spine -min 0 [get_ports {smp_* apr_*}]
+
+# Extrinsic values
+set_output_delay {*}$spine -max 500 [get_ports {ext_*}]
+set_output_delay {*}$spine -min 0 [get_ports {ext_*}]
+
+# Boundary metrics
+set_input_delay {*}$spine -max 500 [get_ports {bnd_fwd_in[*] bnd_bwd_in[*]}]
+set_input_delay {*}$spine -min 0 [get_ports {bnd_fwd_in[*] bnd_bwd_in[*]}]
+set_output_delay {*}$spine -max 500 [get_ports {bnd_fwd_out* bnd_bwd_out*}]
+set_output_delay {*}$spine -min 0 [get_ports {bnd_fwd_out* bnd_bwd_out*}]
+
+# Scan chains
+# scan_en stays free so that the views carry its arcs for both modes of the top.
+set_input_delay {*}$spine -max 500 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$spine -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$spine -max 500 [get_ports {scan_out[*]}]
+set_output_delay {*}$spine -min 0 [get_ports {scan_out[*]}]

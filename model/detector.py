@@ -288,6 +288,7 @@ def engine_pass_slots(samples, apriori, taps, shift, first_pass, bnd_fwd_in, bnd
     bnd_fwd_out = None
     bnd_bwd_out = None
     output = []
+    spread = 0
 
     for slot in range(windows + 2):
         for step in range(WINDOW):
@@ -297,7 +298,8 @@ def engine_pass_slots(samples, apriori, taps, shift, first_pass, bnd_fwd_in, bnd
             if slot < windows:
                 position = WINDOW * slot + step
                 store[slot % 2, step] = forward.metric
-                forward.step(gamma[position, FORWARD_BRANCHES[0]], gamma[position, FORWARD_BRANCHES[1]])
+                spread = max(spread, forward.step(gamma[position, FORWARD_BRANCHES[0]],
+                                                  gamma[position, FORWARD_BRANCHES[1]]))
                 if slot == windows - 1 and step == WINDOW - 1:
                     bnd_fwd_out = forward.metric.copy()
 
@@ -309,7 +311,8 @@ def engine_pass_slots(samples, apriori, taps, shift, first_pass, bnd_fwd_in, bnd
                 alpha = store[(slot - 1) % 2, WINDOW - 1 - step]
                 llr, _ = llr_from_metrics(alpha, backward.metric, gamma[position])
                 arriving = int(np.clip(llr - apriori[position], EXT_MIN, EXT_MAX))
-                backward.step(gamma[position, BACKWARD_BRANCHES[0]], gamma[position, BACKWARD_BRANCHES[1]])
+                spread = max(spread, backward.step(gamma[position, BACKWARD_BRANCHES[0]],
+                                                   gamma[position, BACKWARD_BRANCHES[1]]))
                 if slot == 1 and step == WINDOW - 1:
                     bnd_bwd_out = backward.metric.copy()
             else:
@@ -332,10 +335,12 @@ def engine_pass_slots(samples, apriori, taps, shift, first_pass, bnd_fwd_in, bnd
                 if step == 0:
                     acquisition.load(np.zeros(STATES, dtype=np.int32))
                 position = WINDOW * slot + 2 * WINDOW - 1 - step
-                acquisition.step(gamma[position, BACKWARD_BRANCHES[0]], gamma[position, BACKWARD_BRANCHES[1]])
+                spread = max(spread, acquisition.step(gamma[position, BACKWARD_BRANCHES[0]],
+                                                      gamma[position, BACKWARD_BRANCHES[1]]))
                 if step == WINDOW - 1:
                     acquired = acquisition.metric.copy()
 
+    assert spread < 512, "ACS candidates differ by %d" % spread
     return np.array(output, dtype=np.int32), bnd_fwd_out, bnd_bwd_out
 
 

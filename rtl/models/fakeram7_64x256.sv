@@ -1,0 +1,27 @@
+// 64x256 SRAM macro model
+
+module fakeram7_64x256 (
+  output logic [255:0] rd_out,
+  input  logic [5:0]   addr_in,
+  input  logic         we_in,
+  input  logic [255:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [255:0] mem [64];
+
+  // A write replaces the whole word. The read port is unknown after a write
+  // or an idle cycle because the macro does not hold its output.
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out <= 'x;
+    end else if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

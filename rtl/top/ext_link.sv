@@ -1,0 +1,109 @@
+// Extrinsic link
+
+module ext_link (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+  input  logic [7:0]      engine_valid,
+  input  logic [7:0]      engine_first,
+  input  logic [7:0][5:0] engine_data,
+  output logic            ext_valid,
+  output logic            ext_first,
+  output logic [47:0]     ext_data,
+  input  logic            ext_ready,
+  output logic [4:0]      fifo_count
+);
+
+  localparam int         DEPTH = 16;
+  localparam logic [4:0] FULL_COUNT = 5'd16;
+
+  logic [7:0]       spine_valid;
+  logic [7:0]       spine_first;
+  logic [7:0][5:0]  spine_data;
+  logic             push;
+  logic             pop;
+  logic [3:0]       write_pointer;
+  logic [3:0]       read_pointer;
+  logic [48:0]      entry [DEPTH];
+  logic [48:0]      head;
+
+  // Take each engine output next to its pins
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      spine_valid <= '0;
+    end else begin
+      spine_valid <= engine_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_first <= engine_first;
+    spine_data <= engine_data;
+  end
+
+  // Write the aligned beat into the FIFO
+  assign push = spine_valid[0];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic        entry_clk;
+    logic [48:0] value;
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(push && (write_pointer == 4'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= {spine_first[0], spine_data};
+    end
+
+    assign entry[i] = value;
+  end
+
+  // Move the oldest beat into the port register
+  assign head = entry[read_pointer];
+  assign pop = (fifo_count != '0) & (!ext_valid | ext_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      fifo_count <= '0;
+    end else begin
+      write_pointer <= write_pointer + 4'(push);
+      read_pointer <= read_pointer + 4'(pop);
+      fifo_count <= fifo_count + 5'(push) - 5'(pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ext_valid <= 1'b0;
+      ext_first <= 1'b0;
+    end else if (pop) begin
+      ext_valid <= 1'b1;
+      ext_first <= head[48];
+    end else if (ext_ready) begin
+      ext_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      ext_data <= head[47:0];
+    end
+  end
+
+  // Check engine alignment and FIFO room
+  assert property (@(posedge clk) disable iff (!rst_n) (spine_valid == 8'h00) || (spine_valid == 8'hff))
+    else $error("extrinsic beats of the engines are not aligned");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !push || (spine_first == 8'h00) || (spine_first == 8'hff))
+    else $error("first markers of the engines differ");
+
+  assert property (@(posedge clk) disable iff (!rst_n) !push || (fifo_count != FULL_COUNT))
+    else $error("extrinsic FIFO overflow");
+
+endmodule

@@ -1,0 +1,80 @@
+// Register port
+
+module reg_port (
+  input  logic        reg_clk,
+  input  logic        rst_n,
+  input  logic        reg_sel,
+  input  logic        reg_enable,
+  input  logic        reg_write,
+  input  logic [9:0]  reg_addr,
+  input  logic [29:0] reg_wdata,
+  output logic [31:0] reg_rdata,
+  output logic        reg_ready,
+  output logic        reg_slverr,
+  input  logic        core_rst_n,
+  output logic        request,
+  output logic [9:0]  request_addr,
+  output logic        request_write,
+  output logic [29:0] request_wdata,
+  input  logic        acknowledge,
+  input  logic [31:0] response_rdata,
+  input  logic        response_error
+);
+
+  logic acknowledge_sync;
+  logic core_running;
+  logic access;
+  logic fail;
+  logic issue;
+  logic done;
+
+  // Bring the acknowledge and the core reset into this clock
+  sync_cell u_acknowledge_sync (
+    .clk(reg_clk),
+    .d(acknowledge),
+    .q(acknowledge_sync)
+  );
+
+  sync_cell u_core_reset_sync (
+    .clk(reg_clk),
+    .d(core_rst_n),
+    .q(core_running)
+  );
+
+  // Step through the four-phase handshake
+  // A new request waits for the previous acknowledge to fall, also after a reset of this port, so the core
+  // sees every request rise exactly once. While the core is in reset an access, or a request still waiting,
+  // ends at once with an error.
+  assign access = reg_sel & reg_enable & !reg_ready;
+  assign fail = (access | request) & !core_running;
+  assign issue = access & core_running & !request & !acknowledge_sync;
+  assign done = request & core_running & acknowledge_sync;
+
+  always_ff @(posedge reg_clk) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+      reg_ready <= 1'b0;
+      reg_slverr <= 1'b0;
+      reg_rdata <= '0;
+    end else begin
+      reg_ready <= fail | done;
+      reg_slverr <= fail | (done & response_error);
+      reg_rdata <= done ? response_rdata : '0;
+      if (issue) begin
+        request <= 1'b1;
+      end else if (fail || done) begin
+        request <= 1'b0;
+      end
+    end
+  end
+
+  // Hold the access for the core
+  always_ff @(posedge reg_clk) begin
+    if (issue) begin
+      request_addr <= reg_addr;
+      request_write <= reg_write;
+      request_wdata <= reg_wdata;
+    end
+  end
+
+endmodule

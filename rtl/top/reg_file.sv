@@ -49,6 +49,7 @@ module reg_file (
   // Address, direction and write data come from the register port and stay stable while the request is high.
   sync_cell u_request_sync (
     .clk(clk),
+    .rst_n(1'b1),
     .d(request),
     .q(request_sync)
   );

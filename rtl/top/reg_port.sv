@@ -31,12 +31,14 @@ module reg_port (
   // Bring the acknowledge and the core reset into this clock
   sync_cell u_acknowledge_sync (
     .clk(reg_clk),
+    .rst_n(1'b1),
     .d(acknowledge),
     .q(acknowledge_sync)
   );
 
   sync_cell u_core_reset_sync (
     .clk(reg_clk),
+    .rst_n(1'b1),
     .d(core_rst_n),
     .q(core_running)
   );

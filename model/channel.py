@@ -2,7 +2,7 @@
 
 import numpy as np
 
-DEFAULT_TAPS = (8, 14, 10, 4, 1)
+DEFAULT_TAPS = (6, 11, 8, 3, 1)
 DEFAULT_SHIFT = 3
 SAMPLE_MIN = -32
 SAMPLE_MAX = 31

@@ -81,25 +81,26 @@ def check_branch_metric(options):
 
 def check_noise_free(options):
     rng = np.random.default_rng(101)
-    taps = channel.DEFAULT_TAPS
-    history = channel.random_bits(rng, 4)
-    bits = channel.random_bits(rng, SECTOR)
-    analog = channel.noiseless(bits, taps, history)
-    samples = channel.quantise(analog)
-    result = detector.sector_pass(samples, np.zeros(SECTOR), taps, 3, True, None, options.compare)
-    decisions = (result.llr.ravel() > 0).astype(np.int32)
-    signs = np.sign(result.extrinsic.ravel())
-    away = ~near_saturation(samples)
-    fixed_errors = int(np.sum((signs != 2 * bits - 1) & away))
+    compared = fixed_errors = float_errors = disagree = 0
+    for taps in (channel.DEFAULT_TAPS, (8, 14, 10, 4, 1)):
+        history = channel.random_bits(rng, 4)
+        bits = channel.random_bits(rng, SECTOR)
+        analog = channel.noiseless(bits, taps, history)
+        samples = channel.quantise(analog)
+        result = detector.sector_pass(samples, np.zeros(SECTOR), taps, 3, True, None, options.compare)
+        decisions = (result.llr.ravel() > 0).astype(np.int32)
+        signs = np.sign(result.extrinsic.ravel())
+        away = ~near_saturation(samples)
+        fixed_errors += int(np.sum((signs != 2 * bits - 1) & away))
 
-    sigma = 3.0
-    float_llr = maxlog_float.windowed(analog.reshape(ENGINES, SEGMENT), np.zeros((ENGINES, SEGMENT)), taps,
-                                      sigma).ravel()
-    float_errors = int(np.sum((float_llr > 0) != bits))
-    disagree = int(np.sum(((float_llr > 0) != decisions) & away))
-    ok = fixed_errors == 0 and float_errors == 0 and disagree == 0 and away.sum() > SECTOR // 2
+        float_llr = maxlog_float.windowed(analog.reshape(ENGINES, SEGMENT), np.zeros((ENGINES, SEGMENT)), taps,
+                                          3.0).ravel()
+        float_errors += int(np.sum((float_llr > 0) != bits))
+        disagree += int(np.sum(((float_llr > 0) != decisions) & away))
+        compared += int(away.sum())
+    ok = fixed_errors == 0 and float_errors == 0 and disagree == 0 and compared > SECTOR
     return ok, ("%d positions away from saturation: %d extrinsic signs wrong, %d fixed/float disagreements, "
-                "float model %d errors" % (away.sum(), fixed_errors, disagree, float_errors))
+                "float model %d errors" % (compared, fixed_errors, disagree, float_errors))
 
 
 def check_windowed_against_full(options):

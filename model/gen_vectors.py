@@ -217,7 +217,7 @@ def main():
     print("top case workload: 3 sectors", flush=True)
     rng = np.random.default_rng([seed, 10])
     first = run_sector(make_sector(rng, "channel", channel.DEFAULT_TAPS, 3, 2))
-    middle = run_sector(make_sector(rng, "channel", (5, 12, 12, 6, 2), 2, 1, snr_db=13.0))
+    middle = run_sector(make_sector(rng, "channel", (8, 14, 10, 4, 1), 4, 1, snr_db=12.0))
     third = run_sector(complement_sector(first))
     write_top_case(os.path.join(args.out, "top", "workload"), seed, [first, middle, third])
     for index, data in enumerate([first, middle, third]):

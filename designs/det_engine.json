@@ -20,24 +20,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "det_engine_tb",
-    "files": ["tb/det_engine_tb.sv"],
+    "files": [
+      "tb/det_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/engine"],
-    "plusargs": ["+test=nominal"]
+    "data": [
+      "tests/cases/engine"
+    ],
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/detector.py",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/flow.mk",
-    "sdc": ["flow/constraints/det_engine_func.sdc", "flow/constraints/det_engine_shift.sdc"]
+    "config": "flow/det_engine/config.mk",
+    "sdc": [
+      "flow/constraints/det_engine_func.sdc",
+      "flow/constraints/det_engine_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_latency_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

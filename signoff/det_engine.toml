@@ -2,9 +2,9 @@ include = "signoff/det_engine.limits.toml"
 design = "designs/det_engine.json"
 
 [files]
-synth = "build/det_engine/synth.v"
-def = "build/det_engine/final.def"
-gds = "build/det_engine/final.gds"
+synth = "build/flow/det_engine/synth/det_engine.v"
+def = "build/flow/det_engine/results/asap7/det_engine/base/6_final.def"
+gds = "build/flow/det_engine/results/asap7/det_engine/base/6_final.gds"
 
 [[mode]]
 name = "func"

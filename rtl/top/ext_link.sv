@@ -97,13 +97,13 @@ module ext_link (
   end
 
   // Check engine alignment and FIFO room
-  assert property (@(posedge clk) disable iff (!rst_n) (spine_valid == 8'h00) || (spine_valid == 8'hff))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (spine_valid == 8'h00) || (spine_valid == 8'hff))
     else $error("extrinsic beats of the engines are not aligned");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || (spine_first == 8'h00) || (spine_first == 8'hff))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (spine_first == 8'h00) || (spine_first == 8'hff))
     else $error("first markers of the engines differ");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !push || (fifo_count != FULL_COUNT))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (fifo_count != FULL_COUNT))
     else $error("extrinsic FIFO overflow");
 
 endmodule

@@ -126,12 +126,15 @@ module iter_sched (
       if (start_sector) begin
         first_pass <= 1'b1;
         read_bank <= !read_bank;
-        pass_number <= '0;
       end else if (start_next) begin
         first_pass <= 1'b0;
-        if (pass_number != LAST_PASS_NUMBER) begin
-          pass_number <= pass_number + 4'd1;
-        end
+      end
+
+      // Number the passes of the active sector, and show 0 between sectors
+      if (sector_end) begin
+        pass_number <= '0;
+      end else if (start_next && (pass_number != LAST_PASS_NUMBER)) begin
+        pass_number <= pass_number + 4'd1;
       end
     end
   end

@@ -15,12 +15,14 @@ LEVELS = {
         "supply_layer": "M5",
         "utilization": (50.0, 60.0),
         "chains": 4,
+        "reset_sync": None,
     },
     "trellis_det": {
         "routing_layer": "M7",
         "supply_layer": "M9",
         "utilization": None,
         "chains": 9,
+        "reset_sync": r"\bu_(core|reg)_reset\W+u_sync\W",
     },
 }
 
@@ -721,7 +723,8 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the engine's abstract at the top; may repeat")
     parser.add_argument("--halo", type=float, nargs=2, default=None, metavar=("X", "Y"),
                         help="macro keep-out in um where the DEF gives none; default MACRO_PLACE_HALO")
-    parser.add_argument("--reset-sync", default=None, help="regular expression of the reset synchronizer flops, the only plain flops allowed")
+    parser.add_argument("--reset-sync", default=None, help="regular expression of the reset synchronizer flops, the only plain flops allowed;"
+                        " default the level's")
     parser.add_argument("--unstitched", action="store_true", help="skip the chain checks, for a DEF from before stitching")
     args = parser.parse_args()
 
@@ -762,7 +765,7 @@ def main():
         if args.unstitched:
             print("note: chains not judged, by request", flush=True)
         else:
-            check_scan(design, library, args.level, args.reset_sync, report)
+            check_scan(design, library, args.level, args.reset_sync or LEVELS[args.level]["reset_sync"], report)
     except (ParseError, OSError, ValueError, IndexError, KeyError) as error:
         report.item("read", False, f"cannot judge the input: {error}")
     print(f"{report.passed} passed, {report.failed} failed", flush=True)

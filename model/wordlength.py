@@ -2,6 +2,7 @@
 # Detector wordlength study
 
 import argparse
+import math
 import os
 import sys
 import time
@@ -149,7 +150,11 @@ def merge(histogram_sets):
 
 
 def overflow(values, counts, low, high):
-    """Tail mass of the empirical PDF outside [low, high], and the sample count."""
+    """Tail mass of the empirical PDF outside [low, high], and the sample count.
+
+    This is the overflow probability of the thesis on stochastic dynamic-range evaluation (chapter 3, Stochastic
+    Approach for Dynamic Range Estimation), with the PDF taken from the model's histograms.
+    """
     total = counts.sum()
     outside = counts[(values < low) | (values > high)].sum()
     return outside, total
@@ -227,7 +232,7 @@ def main():
     print("\nOverflow probabilities, target %s %s, shift %d, SNR %s dB, passes 0 and 1"
           % (CHOSEN_TARGET, TARGETS[CHOSEN_TARGET], DEFAULT_SHIFT, ", ".join("%g" % s for s in SNRS_DB)))
     print("%-34s %-12s %12s %12s %14s %12s" % ("quantity", "limit", "observed", "samples", "P(overflow)",
-                                                 "range 1e-6"))
+                                                 "|x| at 1e-6"))
     rows = [
         ("channel distance |d|, all branches", "31", "distance", both, 0, detector.DISTANCE_MAX),
         ("branch cost q + ap, all branches", "102", "cost", both, 0, detector.GAMMA_MAX),
@@ -255,6 +260,15 @@ def main():
     print("transmitted path: largest |d| %d, cost above 102 in pass 0 %s, in pass 1 %s"
           % (true_max, probability_text(cost_first[103:].sum(), bits), probability_text(cost_later[103:].sum(), bits)))
     print("branch metrics changed by the distance limit at shift %d: %d of %d" % (DEFAULT_SHIFT, changed, 32 * bits))
+
+    # Gaussian tail of the transmitted path's distance, beyond what the samples can show
+    limit = 29
+    while (limit * limit) >> DEFAULT_SHIFT <= detector.GAMMA_MAX:
+        limit += 1
+    for snr in SNRS_DB:
+        sigma = channel.noise_sigma(TARGETS[CHOSEN_TARGET], snr)
+        tail = math.erfc((limit - 0.5) / sigma / math.sqrt(2))
+        print("  %4.1f dB: sigma %.2f, P(|d| >= %d) on the transmitted path %.1e" % (snr, sigma, limit, tail))
 
     # Shift sweep
     print("\nShift sweep at %.1f dB (a priori scaled to each shift)" % SWEEP_SNR_DB)

@@ -1,0 +1,102 @@
+// Sample and a priori stream reader
+
+module stream_reader
+  import det_pkg::*;
+(
+  input  logic                    clk,
+  input  logic                    gated_clk,
+  input  logic                    rst_n,
+  input  logic                    run,
+  input  logic                    grant,
+  input  logic [107:0]            sample_word,
+  input  logic [107:0]            apriori_word,
+  input  logic                    select_valid,
+  input  logic [4:0]              select_lane,
+  input  logic                    select_last,
+  output logic                    room,
+  output logic [SAMPLE_WIDTH-1:0] sample,
+  output logic [SAMPLE_WIDTH-1:0] apriori
+);
+
+  localparam int LANES = 18;
+
+  logic [1:0][107:0] entry_sample;
+  logic [1:0][107:0] entry_apriori;
+  logic [1:0]        entry_valid;
+  logic              head;
+  logic              tail;
+  logic              in_flight;
+  logic              release_head;
+  logic [1:0]        used;
+
+  // Release the head word after its last lane select
+  assign release_head = run && select_valid && select_last;
+
+  // A fetch may reuse the entry whose last lane is selected in the same cycle, because its word is captured one
+  // clock later.
+  assign used = 2'(entry_valid[0]) + 2'(entry_valid[1]) + 2'(in_flight);
+  assign room = (used < 2'd2) || release_head;
+
+  // Capture the read word in the clock cycle after the fetch
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 1'b0;
+    end else begin
+      in_flight <= grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_flight) begin
+      entry_sample[tail] <= sample_word;
+      entry_apriori[tail] <= apriori_word;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
+    end else begin
+      if (in_flight) begin
+        entry_valid[tail] <= 1'b1;
+        tail <= !tail;
+      end
+      if (release_head) begin
+        entry_valid[head] <= 1'b0;
+        head <= !head;
+      end
+    end
+  end
+
+  // Select the lane for the step three run cycles ahead
+  always_ff @(posedge gated_clk) begin
+    if (select_valid) begin
+      sample <= entry_sample[head][6*select_lane +: 6];
+      apriori <= entry_apriori[head][6*select_lane +: 6];
+    end
+  end
+
+  // Checks
+  lane_present: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(run && select_valid) || entry_valid[head]
+  ) else $error("lane select from a word that has not arrived");
+
+  lane_in_word: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !(run && select_valid) || (select_lane < 5'(LANES))
+  ) else $error("lane select beyond the word");
+
+  fetch_room: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !grant || room
+  ) else $error("fetch issued with no free buffer entry");
+
+  capture_free: assert property (
+    @(posedge clk) disable iff (!rst_n)
+    !in_flight || !entry_valid[tail]
+  ) else $error("captured word overwrites a word in use");
+
+endmodule

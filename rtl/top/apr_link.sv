@@ -21,7 +21,7 @@ module apr_link (
 
   localparam logic [12:0] LAST_POSITION = 13'd4607;
   localparam logic [4:0]  LAST_LANE = 5'd17;
-  localparam int          WRITE_DELAY = 11;
+  localparam int          AGE_STAGES = 11;
 
   typedef enum logic [1:0] {
     CLOSED,
@@ -32,22 +32,22 @@ module apr_link (
   link_state_t state;
   link_state_t state_next;
 
-  logic                   accept;
-  logic                   take_stop;
-  logic                   take_first;
-  logic                   take_value;
-  logic                   stream_end;
-  logic [12:0]            position;
-  logic [4:0]             lane;
-  logic                   forward_valid;
-  logic                   forward_first;
-  logic                   forward_word;
-  logic [47:0]            forward_data;
-  logic                   word_at_pin;
-  logic [WRITE_DELAY-1:0] word_age;
+  logic                  accept;
+  logic                  take_stop;
+  logic                  take_first;
+  logic                  take_value;
+  logic                  stream_end;
+  logic [12:0]           position;
+  logic [4:0]            lane;
+  logic                  forward_valid;
+  logic                  forward_first;
+  logic                  forward_word;
+  logic [47:0]           forward_data;
+  logic                  word_at_pin;
+  logic [AGE_STAGES-1:0] word_age;
 
   // Classify the beat at the port
-  // A stop ends the sector only in place of a first beat; inside a stream it is an ordinary beat.
+  // A stop ends the sector only in place of a first beat. Inside a stream it is an ordinary beat.
   assign accept = apr_valid & apr_ready;
   assign take_stop = accept & apr_stop & (state == WAIT_FIRST);
   assign take_first = accept & apr_first & !take_stop;
@@ -141,10 +141,10 @@ module apr_link (
       word_age <= '0;
     end else begin
       word_at_pin <= forward_valid & forward_word;
-      word_age <= {word_age[WRITE_DELAY-2:0], word_at_pin};
+      word_age <= {word_age[AGE_STAGES-2:0], word_at_pin};
     end
   end
 
-  assign word_written = word_age[WRITE_DELAY-1];
+  assign word_written = word_age[AGE_STAGES-1];
 
 endmodule

@@ -30,7 +30,7 @@ module trellis_det (
   output logic        reg_ready,
   output logic        reg_slverr,
   input  logic        scan_en,
-  // Scan chains are stitched after synthesis
+  // Scan chains are stitched in the layout
   // verilator lint_off UNUSEDSIGNAL
   input  logic [8:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -261,7 +261,7 @@ module trellis_det (
   );
 
   // Engines
-  // Segment e is engine u_engine<e>. Each engine's scan chains are stitched after synthesis, and sts_busy is
+  // Segment e is engine u_engine<e>. Each engine's scan chains are stitched in the layout, and sts_busy is
   // not used by the top.
   // verilator lint_off PINCONNECTEMPTY
   det_engine u_engine0 (

@@ -1,0 +1,552 @@
+Trellis detector specification
+==============================
+
+The trellis detector is the soft-output half of the read channel's turbo equalizer. It takes equalized 6-bit
+samples from the FIR front end, four per cycle, and returns one 6-bit extrinsic LLR per bit of each 36,864-bit
+codeword to the LDPC decoder, which answers with a priori LLRs for the next pass. The work is split over eight
+identical engines. Engine e owns segment e, the 4,608 bits from position 4608e to 4608e + 4607, and all eight run
+in lockstep on the core clock ``clk`` at 850 MHz (1.176 ns).
+
+The block is built in two levels on ASAP7. The engine partition ``det_engine`` is hardened once and placed eight
+times. The top level ``trellis_det`` holds the engines and the logic between them and the chip. The ports and
+registers are specified in the interface document, which you need alongside this one when you verify the block.
+
+Sector processing
+-----------------
+
+A sector (one codeword) arrives as 9,216 sample beats. The sample distributor writes engine e's segment into that
+engine's next sample bank while the engines work on the previous sector from their current bank. When the sector
+is complete and the previous sector has ended, the banks swap and pass 0 starts. Pass 0 uses no a priori values.
+After each pass the LDPC decoder either sends the a priori stream for another pass or ends the sector with a stop
+beat. Each engine delivers one extrinsic value per cycle, and the extrinsic link puts the eight values of one
+segment position into one 48-bit beat.
+
+A pass takes at most 4,800 cycles, so one sector time of 9,216 cycles holds about 1.9 passes. The LDPC decoder
+decides how many passes each sector gets, and so it is the LDPC decoder that holds the sample rate. While a
+sector's passes continue, the next sector waits in the next bank and the FIR is held off by ``smp_ready``.
+
+Trellis and arithmetic
+----------------------
+
+Every engine is a 16-state max-log-MAP detector on a programmable five-tap partial-response target. The rules
+below are bit exact, and the reference model (``model/detector.py``) implements exactly them.
+
+Trellis
+~~~~~~~
+
+Bit b\ :sub:`i` has the symbol a\ :sub:`i` = 2b\ :sub:`i` - 1. The state before bit i is
+s\ :sub:`i` = 8b\ :sub:`i-1` + 4b\ :sub:`i-2` + 2b\ :sub:`i-3` + b\ :sub:`i-4`. The branch that leaves state s
+with bit b has the index j = 16b + s, and it enters state j >> 1. So bit 4 of j is the bit value, bits 3 to 0 are
+the start state, and bits 4 to 1 are the end state.
+
+The noiseless level of branch j is
+
+   x\ :sub:`j` = h0·a(j[4]) + h1·a(j[3]) + h2·a(j[2]) + h3·a(j[1]) + h4·a(j[0]),  with a(1) = +1 and a(0) = -1.
+
+The taps h0 to h4 are 6-bit signed numbers in sample units, so a level lies between -160 and 160.
+
+Branch metrics
+~~~~~~~~~~~~~~
+
+For a sample y and the a priori value La of the same position, the branch metric of branch j is computed in these
+steps:
+
+#. The distance d = y - x\ :sub:`j` is limited to m = min(\|d\|, 31).
+#. The channel cost is q = (m·m) >> shift, where shift (0 to 7) comes from the SCALE register.
+#. The a priori cost is max(-La, 0) for a branch with bit value 1 and max(La, 0) for bit value 0. A positive La
+   favours bit 1. In the first pass of a sector La is taken as 0.
+#. The branch metric is the score gamma\ :sub:`j` = 102 - min(q + ap, 102), which lies between 0 and 102.
+
+A larger metric means a more likely path, so the recursions select maxima.
+
+Recursions
+~~~~~~~~~~
+
+State metrics are 10-bit unsigned numbers that wrap modulo 1024. Two metrics are compared by the 10-bit
+two's-complement value of their difference, written signed10(c1 - c0). All 16 metrics equal to zero stand for
+equal metrics.
+
+The forward recursion computes, for every end state t, the candidates c\ :sub:`c` = alpha(j\ :sub:`c` & 15) +
+gamma(j\ :sub:`c`) with j\ :sub:`c` = 2t + c, for c = 0 and 1. The new metric is c1 if signed10(c1 - c0) > 0 and c0
+otherwise, so a tie keeps c0.
+
+The backward and acquisition recursions compute, for every start state s, the candidates c\ :sub:`b` =
+beta(j\ :sub:`b` >> 1) + gamma(j\ :sub:`b`) with j\ :sub:`b` = 16b + s, and select with the same rule.
+
+alpha\ :sub:`i` is the forward metric before bit i, and beta\ :sub:`i+1` is the backward metric after bit i.
+
+LLR and extrinsic value
+~~~~~~~~~~~~~~~~~~~~~~~
+
+For bit i the metrics are first taken relative to state 0, as alpha'(s) = signed10(alpha\ :sub:`i`\ (s) -
+alpha\ :sub:`i`\ (0)) and beta'(s) = signed10(beta\ :sub:`i+1`\ (s) - beta\ :sub:`i+1`\ (0)). For every branch the
+sum S\ :sub:`j` = alpha'(j & 15) + gamma\ :sub:`i`\ (j) + beta'(j >> 1) is formed in 12 bits. The LLR is the maximum
+of S\ :sub:`j` over the 16 branches with bit value 1, less the maximum over the 16 branches with bit value 0. The
+extrinsic value is LLR - La, limited to the range -32 to 31, where La is 0 in a first pass.
+
+Pass schedule
+-------------
+
+A segment holds 72 windows of 64 bits, window W covering positions 64W to 64W + 63. A pass runs in 74 slots of 64
+steps. Step k of slot t is written (t, k).
+
+.. list-table:: Work in each slot
+   :header-rows: 1
+
+   * - Slot
+     - Forward
+     - Acquisition
+     - Backward and LLR
+     - Extrinsic out
+   * - 0
+     - window 0
+     - window 1
+     - idle
+     - idle
+   * - t = 1 to 70
+     - window t
+     - window t+1
+     - window t-1
+     - window t-2
+   * - 71
+     - window 71
+     - idle
+     - window 70
+     - window 69
+   * - 72
+     - idle
+     - idle
+     - window 71, from the boundary metrics
+     - window 70
+   * - 73
+     - idle
+     - idle
+     - idle
+     - window 71
+
+In step (t, k) the forward recursion uses position 64t + k, the acquisition recursion position 64t + 127 - k and
+the backward recursion position 64t - 1 - k. The forward recursion runs on across windows without a reload. It
+starts the pass from ``bnd_fwd_in``. The acquisition register holds zeros during step (t, 0). The backward register
+holds beta\ :sub:`64t` during step (t, 0), which is the acquisition result computed in step (t-1, 63) for slots 1 to
+71, and ``bnd_bwd_in`` for slot 72. The LLR of position p = 64t - 1 - k uses alpha\ :sub:`p`, the backward unit's
+branch metrics of position p and the backward register during step (t, k).
+
+Run cycles
+~~~~~~~~~~
+
+All engine timing is counted in run cycles. A run cycle is a clock cycle in which the engine's registered ``run``
+is high, and only at the end of a run cycle does the engine's pipeline advance. Run cycle 0 is the first cycle
+after ``ctl_start`` was taken at the engine pin. ACS step (t, k) is made in run cycle n = 7 + 64t + k.
+
+.. list-table:: Pipeline around ACS step n
+   :header-rows: 1
+
+   * - Run cycle
+     - Register holding the data of step n
+   * - n - 3
+     - word buffer of the stream reader (lane select into the next register)
+   * - n - 2
+     - reader output (sample and a priori value)
+   * - n - 1
+     - branch-metric stage 1
+   * - n
+     - branch metrics (32 of 7 bits), used by the ACS
+   * - n + 1
+     - LLR sums
+   * - n + 2
+     - first max-tree stage (four 4-input maxima for each bit value)
+   * - n + 3
+     - LLR (second max-tree stage and difference)
+   * - n + 4
+     - extrinsic value
+   * - n + 5
+     - engine output register
+
+Memory accesses
+~~~~~~~~~~~~~~~
+
+Every macro is single-ported. No bank is read and written in one cycle.
+
+.. list-table:: SRAM use in a pass
+   :header-rows: 1
+
+   * - Bank
+     - Written
+     - Read
+   * - next sample bank (256x128)
+     - by the sample packer, free-running clock
+     - never during the pass
+   * - current sample bank (256x128)
+     - never during the pass
+     - three stream readers, one word each per 18 positions
+   * - a priori bank (256x128)
+     - by the a priori packer, free-running clock
+     - with the sample bank, same word address
+   * - metric bank t mod 2 (64x256)
+     - in slot t, address k in step (t, k), the forward register's alpha\ :sub:`64t+k`
+     - in slot t+1
+   * - metric bank (t-1) mod 2
+     - never in slot t
+     - in slot t, address 63 - k issued in run cycle n - 2 for step (t, k)
+
+A word n of a sample or a priori bank holds positions 18n to 18n + 17, lane l in bits 6l + 5 to 6l. Bits 127 to
+108 are written as zero. A metric word holds state s in bits 10s + 9 to 10s, and bits 255 to 160 are written as zero.
+
+Two metric reads of every slot would meet the forward recursion's writes. For steps (t, 0) and (t, 1) the reads of
+addresses 63 and 62 would be issued in steps (t-1, 62) and (t-1, 63), while the forward recursion writes those
+addresses of the same bank. These two values come instead from two forwarding registers, which copy the forward
+register during steps (t-1, 63) and (t-1, 62).
+
+The stream readers fetch a word no earlier than 8 run cycles before the first ACS step that uses it. Reads take
+priority over writes, so a completed packer word waits in a write queue for a cycle without a read. It must be
+written within 8 cycles of its last value reaching the engine pin, which an RTL assertion checks. At the start of
+a pass the acquisition reader's words 7 and 6 and the forward reader's word 0 are fetched in run cycles 0 to 2.
+
+Stall rule
+~~~~~~~~~~
+
+All engines advance together under one ``run`` enable from the scheduler. The recursions, branch-metric pipelines,
+LLR unit, extrinsic unit, reorder buffer, output register and the two metric banks are clocked through one clock
+gate whose enable is ``run`` or reset. A core reset therefore reaches every gated flop even during a stall.
+
+A macro's output is not held when its enable is low, so every read path is built so that no read is lost to a stall:
+
+* The metric banks are clocked by the gated clock. A read issued in one run cycle returns its word in the next run
+  cycle, however many stall cycles lie between, so this path freezes with the pipeline it feeds.
+* The sample and a priori banks are on the free-running clock, because writes must go on during a stall. A reader
+  issues a fetch only in a run cycle and only when its skid buffer has a free entry for it, and the word is captured
+  in the clock cycle after the fetch whether or not that is a run cycle.
+
+Extrinsic order
+~~~~~~~~~~~~~~~
+
+The backward recursion produces each window's extrinsic values in reverse order. The reorder buffer holds 63
+values. At step k of window A (positions 64A + 63 - k arriving) it reads entry f(k) to the output register and then
+writes the arriving value into that entry, for k = 0 to 62. At k = 63 the arriving value (position 64A) passes
+straight to the output register. The entry is f(k) = k for even windows and f(k) = 62 - k for odd windows, so an
+entry is always read before it is overwritten.
+
+Position p is in the output register during run cycle 139 + p. ``ext_valid`` is high for exactly one clock cycle
+for each value and never during a stall, and ``ext_first`` marks position 0.
+
+Latency and pass length
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: First extrinsic value of a pass, counted from the cycle in which ``ctl_start`` is high at the pin
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - ``ctl_start`` in the pin register, first fetch issued (run cycle 0)
+     - 1
+   * - acquisition over window 1 starts (step (0, 0))
+     - 8
+   * - backward step over position 0 (step (1, 63))
+     - 135
+   * - LLR of position 0 in its register, after the sums and two max-tree stages
+     - 138
+   * - extrinsic value in its register
+     - 139
+   * - output register, ``ext_valid`` and ``ext_first`` at the pin
+     - 140
+
+Counted from the first sample read (run cycle 0) the latency is 139 cycles, within the limit of 141. The last value
+(position 4607) is at the output during run cycle 4746, so without stalls it reaches the pin 4,747 cycles after
+``ctl_start``. The top adds its own register stages before the engines and after them, and the
+pass length at the top ports is measured by the top-level testbench.
+
+Boundary metrics
+~~~~~~~~~~~~~~~~
+
+The forward metrics at the end of segment k are the forward ACS result of step (71, 63). They are loaded into
+``bnd_fwd_out`` at the end of that step and start the forward recursion of segment k + 1 in the next pass. The
+backward metrics at the start of segment k + 1 are the backward ACS result of step (1, 63), loaded into
+``bnd_bwd_out``. They start the backward recursion of segment k over window 71 in slot 72 of the same pass, so the
+backward boundary is trained in every pass, the first included. Forward boundary metrics are equal in the first
+pass of a sector, and both codeword ends use equal metrics in every pass. The metric exchange in the top holds one
+forward and one backward register for each of the seven inner boundaries, in the spine where the two neighbours meet.
+
+Flow control
+------------
+
+Scheduler
+~~~~~~~~~
+
+The scheduler in the top starts passes and drives ``run``. It keeps a copy of the engines' run-cycle count, because
+``ctl_start`` and ``run`` reach all engines through the same register stages.
+
+* Pass 0 of a sector starts when the sector's 9,216 beats are accepted, at least 12 cycles have passed since the last
+  of them (so that every engine has written its last word), and the previous sector has ended. Starting pass 0 swaps
+  the banks. After reset the first sector is written to bank 1.
+* Pass p + 1 starts when every engine reports pass p done and a priori words 0 to 7 (positions 0 to 143) are
+  written in every engine.
+* In a pass after the first, ``run`` may be high for run cycle n only when words_written >= floor(A(n)/18) + 1,
+  with A(n) = 64t + 127 and t = floor((n + 1)/64) for t up to 70, and all 256 words for larger t. A(n) is the highest
+  position that an acquisition fetch may read up to run cycle n. The scheduler counts a word as written once its
+  18th value was forwarded to the engines at least 12 cycles earlier, which covers the spine registers, the pin
+  register, the packer and the write queue.
+* ``run`` is also low when the extrinsic FIFO has fewer free entries than the beats that can still arrive after
+  ``run`` falls. An RTL assertion shows that the 16-entry FIFO never overflows.
+
+Pass 0 needs no a priori values. The first-pass flag forces the a priori term to zero in the branch-metric and
+extrinsic units, so neither the bank's contents after reset nor an earlier sector's values can reach an output.
+
+A priori link
+~~~~~~~~~~~~~
+
+The a priori link is closed while a pass runs, because the pass may still read the bank. When every engine reports
+the pass done, the link opens and waits for a first beat. A beat with ``apr_first`` starts the stream of 4,608 beats
+for the next pass. A beat with ``apr_stop`` ends the sector. Each beat carries one value for each engine at the same
+segment position.
+
+Taps and scale
+~~~~~~~~~~~~~~
+
+The TAPS and SCALE registers are captured when a sector's first sample beat is accepted, and the captured set stays
+with that sector's bank. The engines receive it with every ``ctl_start`` of that sector and recompute their level
+tables from it before the first branch metric of the pass. A tap change therefore takes effect at a sector boundary,
+never in the middle of a pass.
+
+Wordlengths
+-----------
+
+Samples, a priori values and extrinsic values are 6 bits, fixed by the interfaces. State metrics are 10 bits with
+modulo normalization, which gives the 160-bit metric buses. Two candidates in one compare differ by at most the
+metric spread over four steps of channel memory plus one branch metric, five branch metrics in all. That must stay
+below 512, so the branch metric is limited to 102. In the LLR unit the metrics are taken relative to state 0, and
+the sums, maxima and difference fit 12 bits.
+
+The remaining choices (the distance limit of 31, the channel-cost shift and the LLR unit's widths) follow the
+overflow-probability method of the thesis on stochastic dynamic-range evaluation (chapter 3, Stochastic Approach for
+Dynamic Range Estimation). The study is ``model/wordlength.py``, and its results are given below.
+
+The study runs four sectors at each of 10, 12 and 14 dB (SNR = 10 log10(sum of h\ :sub:`k`\ :sup:`2` over
+sigma\ :sup:`2`)) through passes 0 and 1, with a priori values of 2 nats in pass 1. It takes the distribution of each
+limited quantity from the model's histograms and adds up the probability mass outside the format's range. Where no
+value fell outside, the table gives the 95% bound 3/N.
+
+.. list-table:: Overflow probabilities (default target, shift 3)
+   :header-rows: 1
+
+   * - Quantity
+     - Limit
+     - Observed
+     - P(overflow)
+   * - channel distance \|d\|, all branches
+     - 31
+     - 0 to 61
+     - 0.16
+   * - branch cost q + ap, all branches
+     - 102
+     - 0 to 152
+     - 0.21
+   * - branch cost on the transmitted path
+     - 102
+     - \|d\| up to 24
+     - below 7e-6
+   * - ACS candidate difference
+     - 511
+     - up to 288 (506 in the extremes case)
+     - below 1.1e-6, hard bound 510
+   * - LLR sum
+     - 12 bits
+     - -590 to 672
+     - below 1.1e-7, hard bound -816 to 918
+   * - LLR
+     - 12 bits
+     - -231 to 222
+     - below 3.4e-6
+   * - extrinsic value, pass 0 and pass 1
+     - 6 bits
+     - -198 to 200 and -213 to 202
+     - 0.76 and 0.88
+
+The distance limit changes no branch metric while the shift is 3 or less, because 31 x 31 >> 3 = 120 already
+exceeds the branch-metric limit. From shift 4 up it changes 15% of the branch metrics, all on branches far from the
+sample. The branch-metric limit acts on a fifth of all branches, but on the transmitted path only when \|d\| >= 29,
+which is 6 sigma at 10 dB. The ACS and LLR widths have hard bounds inside their formats. The sums would fit 11 bits,
+and 12 bits are kept.
+
+The 6-bit extrinsic value is saturated for most bits, so its cost is judged by performance rather than by how often
+it saturates. A sweep of the shift at 12 dB measures the mutual information between the 6-bit extrinsic values and
+the bits. Shift 3 gives the most (0.9688 in pass 0 and 0.9882 in pass 1), and shifts 2 and 4 are within 0.002.
+Shift 7 loses through coarse channel costs, and shifts 0 and 1 through limited branch metrics. The reset value of
+SCALE is therefore 3.
+
+The study's target is h = (6, 11, 8, 3, 1), which peaks at 29 and clips 1 to 3% of the 6-bit samples. A hotter
+target such as (8, 14, 10, 4, 1) peaks at 37, clips 13% of the samples, and raises the fixed-point error rate 10 to
+50% above the floating-point model. The window schedule with 64-bit acquisition gives the same error rate as a
+full-block backward pass.
+
+.. list-table:: Bit-error rate, fixed point against floating point (147,456 bits a row)
+   :header-rows: 1
+
+   * - SNR
+     - Fixed, pass 0
+     - Float, pass 0
+     - Fixed, pass 1
+     - Float, pass 1
+   * - 10 dB
+     - 3.36e-2
+     - 3.30e-2
+     - 7.17e-3
+     - 7.18e-3
+   * - 12 dB
+     - 6.62e-3
+     - 6.41e-3
+     - 1.55e-3
+     - 1.44e-3
+   * - 14 dB
+     - 6.92e-4
+     - 6.10e-4
+     - 1.56e-4
+     - 1.29e-4
+
+At 14 dB a row holds about 100 errors, so its figures carry about 10% statistical spread. The a priori values of the
+study are Gaussian LLRs, not an LDPC decoder's output, so the pass-1 figures depend on that choice.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the top and all engines at 1.176 ns. ``reg_clk`` runs only the register port at 5.0 ns and is
+asynchronous to ``clk``. Every reset pin has its own synchronizer with asynchronous assertion and synchronous
+release, and clears only its own domain. The engines' ``rst_n`` is synchronous, driven by a register of the top.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - engines, scheduler, sample distributor, both links, the extrinsic FIFO, metric exchange and register file
+   * - ``reg_rst_n``
+     - 4 ``reg_clk`` cycles
+     - the register port and its half of the request and acknowledge handshake
+
+A core reset alone leaves the register port running. While the core is in reset, an access ends with
+``reg_slverr`` and has no effect. After the reset the sample distributor and the a priori link discard beats until
+a marked first beat arrives, and the LDPC decoder must drop the sector in progress. A register-port reset alone
+leaves the core running. The core half of the handshake sees the request fall and drops its acknowledge, and the
+next request starts only when the acknowledge is seen low, so no write is lost or repeated.
+
+The 32 ``clk`` cycles cover the synchronizer, the register stages that carry the engines' reset and the clock
+gate's forced enable, with a margin for the stages added by the layout. The 4 ``reg_clk`` cycles cover the port's
+synchronizer and the clearing of its handshake state.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and ``clk`` and ``reg_clk`` both run at
+10 ns. Every flip-flop is a scan flip-flop except the reset synchronizers, because the kit has no scan flip-flop
+with an asynchronous reset. Top chains 0 to 7 are in the ``clk`` domain, and chain e passes through the four chains
+of engine e and a share of the top's own flops. Chain 8 holds the ``reg_clk`` flops. Every clock gate is the kit's
+ICG with its test enable tied to ``scan_en``.
+
+Port budgets
+------------
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF in the constraints. Port delays count from the
+mean clock arrival at the block's registers, which stands for a neighbour whose clock is balanced to the same
+insertion delay. So a budget of 590 ps at an output leaves the block 1,176 - 35 - 590 = 551 ps from its register's
+clock to the pin, whatever the insertion delay is.
+
+.. list-table:: Top port budgets (outside the block)
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Budget
+   * - ``smp_*``
+     - ``clk``
+     - 420 ps in and out
+   * - ``apr_*``, ``ext_*``
+     - ``clk``
+     - 590 ps in and out
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.5 ns in and out
+   * - every port in ``shift``
+     -
+     - 3.0 ns
+
+Every engine port except clock and scan is registered inside the engine next to its pin, and every top register
+that meets an engine port stands in the spine next to that engine's pins. The engine's budget is therefore set at
+500 ps outside the engine for every input and output, which leaves 641 ps inside for a pin register's input path
+and its clock-to-output path, and the same in the top for the short wire to the neighbouring spine register.
+
+Floorplan
+---------
+
+The top is a 2:1 rectangle. The engines stand in two rows of four around a horizontal spine channel, engines 0 to 3
+in the north row from west to east and engines 7 to 4 in the south row from west to east, so that segment
+neighbours abut and engines 3 and 4 meet at the east end. North-row engines are placed R0 and south-row engines
+R180, so every engine's pins face the spine. The spine and the vertical channels are 10 um wide, and the die margin
+is 5 um. Samples enter at the west end of the spine, the LDPC links leave at the east end, and the register port,
+clocks, resets and scan pins sit at the south centre.
+
+With 54% starting utilization, counted as standard cells plus macros over the core, an engine of about 24,000
+cells and 7,326 um\ :sup:`2` of SRAM comes to about 141 um square, and the top to 5 + 4 x 141 + 3 x 10 + 5 = 604 um
+by 5 + 2 x 141 + 10 + 5 = 302 um. The outline is recomputed from the first placed engine and frozen at RTL freeze.
+
+In the engine, the spine-facing edge is south and every signal pin is on it. The three 256x128 macros stand along
+the north edge at the west, each mirrored so that its pins face east into a 5 um escape channel. The two 64x256
+macros stand one above the other along the east edge at the north, with their pins facing west. The forward-boundary
+input and backward-boundary output are at the west corner of the south edge, the forward-boundary output and
+backward-boundary input at the east corner, sample, a priori, control and scan pins in the middle, and the extrinsic
+pins east of them. The clock pin is at the middle of the south edge. Engines route signals on M1 to M5 and the top
+on M1 to M7, so the top can cross the engines on M6 and M7. M8 and M9 carry only power.
+
+Power grid
+----------
+
+The engine grid has M1 rails and M5 straps, which also cross the SRAMs' M4 supply pins, and its supply pins are its
+M5 straps. The top has an M8 and M9 mesh, with M6 and M7 straps down to the engines' M5 straps and to the channel
+rows. The chip feeds the block through bumps on M9, one per rail every 50 um in a staggered array, each a 16 um pad
+contacted across its width on the M9 straps. The 3% static drop limit is shared as 0.5% inside the engine, which
+is fed over all its M5 straps, and 2.5% in the top, with 4 mW for each 256x128 macro and 3 mW for each 64x256 macro.
+
+Clock tree
+----------
+
+The ``clk`` pin at the south centre feeds a trunk up the middle vertical channel to the centre of the spine, and an
+H-tree along the spine ends at the eight engine clock pins. Insertion delay is at most 595 ps from the block pin to
+every flop and macro at the slow corner, and skew at most 100 ps.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - Share
+     - Insertion
+     - Skew
+   * - top pin to each engine pin
+     - 280 ps
+     - 30 ps between engine pins
+   * - inside an engine
+     - 260 ps
+     - 50 ps
+   * - held back for the kit update's wire capacitance
+     - 55 ps
+     -
+   * - the top's own flops
+     - balanced to the engines' flops
+     - 20 ps
+
+Timing, size and threshold voltage
+----------------------------------
+
+Timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, and hold also at FF with
+8 ps. The first sign-off keeps at least 60 ps of setup slack at SS on both levels, because the kit update later adds
+10% wire capacitance and replaces banned cells. LVT is the base flavour, RVT serves paths with slack, and SLVT is at
+most 25% of cells.
+
+The sizing parameter ``NUM_STATES`` sets the trellis size. It is 16 as planned, and 8 with reduced-state tap
+feedback is allowed only if the engine synthesizes far over its estimate of 24,000 cells. The top's estimate is
+14,000 cells. The choice and the counts of the first synthesis are recorded in the run records.
+
+Kit update
+----------
+
+After the first sign-off a script applies the kit update to a copy of the installed kit at build time. It bans
+SLVT cells below x2 drive and AOI, OAI, AO and OA gates with more than three inputs in every flavour, and raises M1
+to M7 wire capacitance by 10% in both the router's layer RC and the extraction rules. The update is closed as an
+ECO on each signed-off database. It replaces every banned instance, changes at most 4% of the other instances at
+each level, and keeps outlines and macros fixed.

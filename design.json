@@ -77,8 +77,7 @@
   "flow": {
     "config": "flow/trellis_det/config.mk",
     "sdc": [
-      "flow/constraints/trellis_det_func.sdc",
-      "flow/constraints/trellis_det_shift.sdc"
+      "flow/constraints/trellis_det_func.sdc"
     ]
   },
   "goal": {

@@ -54,8 +54,7 @@
   "flow": {
     "config": "flow/det_engine/config.mk",
     "sdc": [
-      "flow/constraints/det_engine_func.sdc",
-      "flow/constraints/det_engine_shift.sdc"
+      "flow/constraints/det_engine_func.sdc"
     ]
   },
   "goal": {

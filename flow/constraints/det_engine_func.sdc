@@ -13,6 +13,11 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Memory derates
+# The kit gives the SRAMs a typical view only, so their delays are derated by 10% each way at every corner.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256}]
+
 # Mode
 # Scan shift is off in this mode, so the scan muxes and the clock gate's test enable pass functional data only.
 set_case_analysis 0 [get_ports scan_en]

@@ -195,8 +195,8 @@ so it takes several ``reg_clk`` cycles.
      - STATUS
      - RO
      - 0x00000000
-     - bit 0 pass running, bit 1 next bank full, bit 2 sector active, bits 7 to 4 pass number of the active sector
-       (stays at 15 beyond)
+     - bit 0 pass running, bit 1 next bank full, bit 2 sector active, bits 7 to 4 number of the running or last
+       pass of the active sector (stays at 15 beyond, reads 0 between sectors)
    * - 0x010
      - SECTORS
      - RO
@@ -230,6 +230,8 @@ Where requests meet
        first accepted sample beat, so the sector in progress and every pass already started keep their values.
    * - TAPS written twice before a sector's first beat
      - The later value is used.
+   * - TAPS written in the same core cycle as a sector's first beat is accepted
+     - The sector keeps the old value, and the new one applies from the next sector.
    * - ERRORS cleared by a write in the same core cycle as a new error event of the same bit
      - The bit stays set.
    * - A priori beats offered while a pass runs
@@ -263,8 +265,9 @@ Where requests meet
 Resets
 ------
 
-A core reset alone clears the engines, the scheduler, the sample distributor, both links, the extrinsic FIFO, the
-metric exchange and the register file, and leaves the register port running. The sector in progress is lost, and the
+A core reset alone clears the engines, the scheduler, the sample distributor, both links, the extrinsic FIFO and
+the register file, and leaves the register port running. The data registers of the metric exchange and of the FIFO
+keep their contents, but no value in them is used before it is written again. The sector in progress is lost, and the
 LDPC decoder must drop it too. After the reset the first sample beat accepted must carry ``smp_first`` and the first
 a priori beat of a pass ``apr_first``. Beats without the marker are discarded.
 

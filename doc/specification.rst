@@ -420,7 +420,7 @@ release, and clears only its own domain. The engines' ``rst_n`` is synchronous, 
      - Clears
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - engines, scheduler, sample distributor, both links, the extrinsic FIFO, metric exchange and register file
+     - engines, scheduler, sample distributor, both links, the extrinsic FIFO and the register file
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the register port and its half of the request and acknowledge handshake

@@ -28,7 +28,7 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "det_engine"
 lef = "build/flow/det_engine/abstract/det_engine.lef"
 gds = "build/flow/det_engine/results/asap7/det_engine/base/6_final.gds"
-lib = { slow = "build/flow/det_engine/abstract/det_engine_SS.lib", typical = "build/flow/det_engine/abstract/det_engine_TT.lib", fast = "build/flow/det_engine/abstract/det_engine_FF.lib" }
+lib = { slow = "build/flow/det_engine/abstract/det_engine_slow.lib", typical = "build/flow/det_engine/abstract/det_engine_typ.lib", fast = "build/flow/det_engine/abstract/det_engine_fast.lib" }
 
 # Register port handshake
 [[crossing]]

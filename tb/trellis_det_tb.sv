@@ -284,6 +284,7 @@ module trellis_det_tb;
   int feed_smp_prefix [0:MAX_FEEDS-1];
   int feed_apr_junk [0:MAX_FEEDS-1];
   int feed_apr_prefix [0:MAX_FEEDS-1];
+  int feed_apr_stop_beat [0:MAX_FEEDS-1];
   longint word7_cycle [0:MAX_PLAN-1];
   longint pass_end_cycle [0:MAX_PLAN-1];
   int pass_beats_seen [0:MAX_PLAN-1];
@@ -331,7 +332,7 @@ module trellis_det_tb;
   longint core_release_cycle = 0;
   bit reg_in_reset = 1'b1;
   longint reg_reset_edge = 0;
-  longint ext_grace_until = 0;
+  longint ext_grace_until = 3;
 
   function automatic int plan_index(int feed, int pass);
     return feed * MAX_PASSES + pass;
@@ -358,6 +359,7 @@ module trellis_det_tb;
     feed_smp_prefix[f] = 0;
     feed_apr_junk[f] = 0;
     feed_apr_prefix[f] = 0;
+    feed_apr_stop_beat[f] = -1;
     for (int p = 0; p < MAX_PASSES; p++) begin
       word7_cycle[plan_index(f, p)] = -1;
       pass_end_cycle[plan_index(f, p)] = -1;
@@ -680,7 +682,8 @@ module trellis_det_tb;
 
       for (int b = 0; b < PASS_BEATS; b++) begin
         apr_gap();
-        apr_beat(apr_mem[apr_base[sector] + (p - 1) * PASS_BEATS + b][47:0], b == 0, 1'b0, f, p - 1, taken);
+        apr_beat(apr_mem[apr_base[sector] + (p - 1) * PASS_BEATS + b][47:0], b == 0,
+                 p == 1 && b == feed_apr_stop_beat[f], f, p - 1, taken);
         if (!taken) return;
         if (b == WORD7_BEAT) word7_cycle[plan_index(f, p)] = apr_take_cycle;
       end
@@ -1170,6 +1173,41 @@ module trellis_det_tb;
     access_after_core_reset(value);
   endtask
 
+  // The write ends either normally before the reset or with reg_slverr, and the reset leaves TAPS cleared
+  task automatic core_reset_in_access(int k);
+    logic [31:0] unused;
+    bit slverr;
+    bit done;
+    realtime ended;
+    realtime asserted;
+    reg_acquire();
+    fork
+      begin
+        reg_transfer(1'b1, ADDR_TAPS, 32'h0aaa_0000 + k, unused, slverr, done);
+        ended = $realtime;
+      end
+      begin
+        repeat (k) @(posedge reg_clk);
+        @(posedge clk);
+        core_reset_assert(1'b1);
+        asserted = $realtime;
+        repeat (MIN_CORE_RESET) @(posedge clk);
+        clk_step();
+        core_reset_release();
+      end
+    join
+    reg_busy = 1'b0;
+    $display("[%0d] core reset %0d reg_clk cycles into a write, end %0.1f reg_clk cycles after it: %0s", cycle, k,
+             (ended - asserted) / reg_period,
+             !done ? "no end" : slverr ? "reg_slverr" : ended < asserted ? "done before the reset" : "done");
+    if (!done) fail($sformatf("write %0d cycles before the core reset did not end", k));
+    else if (ended < asserted && slverr) fail("write ended with reg_slverr before the core reset");
+    else if (ended > asserted + 4.0 * reg_period && !slverr)
+      fail($sformatf("write in progress at the core reset (cycle %0d) ended without reg_slverr", k));
+    wait_settled(10);
+    reg_expect(ADDR_TAPS, 32'h0, '1);
+  endtask
+
   task automatic expect_core_cleared();
     reg_expect(ADDR_ID, ID_VALUE, '1);
     reg_expect(ADDR_SCALE, SCALE_RESET, '1);
@@ -1207,6 +1245,10 @@ module trellis_det_tb;
     repeat (300) @(posedge clk);
     ext_hold = 1'b0;
     expect_core_cleared();
+
+    // Reset the core at each reg_clk cycle of a TAPS write
+    $display("[%0d] core reset during register writes", cycle);
+    for (int k = 0; k < 12; k++) core_reset_in_access(k);
 
     // Run a whole sector after the reset
     $display("[%0d] sector after the reset", cycle);
@@ -1440,11 +1482,12 @@ module trellis_det_tb;
     power_up(40, 6);
     f = queue_feed(0);
     feed_smp_junk[f] = 2;
-    feed_smp_prefix[f] = random_range(1, 3000);
+    feed_smp_prefix[f] = seed % 2 == 0 ? SECTOR_BEATS - 1 : random_range(1, 3000);
     feed_apr_junk[f] = 3;
     feed_apr_prefix[f] = random_range(1, 125);
-    $display("sample restart after %0d beats, a priori restart after %0d beats", feed_smp_prefix[f],
-             feed_apr_prefix[f]);
+    feed_apr_stop_beat[f] = random_range(1, PASS_BEATS - 1);
+    $display("sample restart after %0d beats, a priori restart after %0d beats, apr_stop on stream beat %0d",
+             feed_smp_prefix[f], feed_apr_prefix[f], feed_apr_stop_beat[f]);
     start_traffic(f, f);
     wait_traffic(f);
     reg_expect(ADDR_ERRORS, sector_passes[feed_sector[f]] > 1 ? 32'hf : 32'h7, '1);

@@ -169,7 +169,7 @@ def read_def(path):
             index = end + 1
         elif word == "ROW":
             end = tokens.index(";", index)
-            design["rows"].append(read_row(tokens[index:end]))
+            design["rows"] += read_row(tokens[index:end], design["units"] or 1000.0)
             index = end + 1
         elif word in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS") and tokens[index - 1] != "END":
             reader = {"COMPONENTS": read_component, "PINS": read_pin, "NETS": read_net, "SPECIALNETS": read_special}[word]
@@ -197,8 +197,8 @@ def read_def(path):
     return design
 
 
-def read_row(words):
-    # ROW name site x y orient DO nx BY ny STEP sx sy
+def read_row(words, units):
+    """One box per row of a ROW statement: ROW name site x y orient DO nx BY ny STEP sx sy."""
     if len(words) < 13 or words[6] != "DO":
         raise ParseError(f"row {words[1]} is not in the DO BY STEP form")
     if words[2] not in SITES:
@@ -206,7 +206,8 @@ def read_row(words):
     x, y = float(words[3]), float(words[4])
     count_x, count_y = int(words[7]), int(words[9])
     step_x, step_y = float(words[11]), float(words[12])
-    return (x, y, x + count_x * max(step_x, 0), y + max(count_y - 1, 0) * step_y, SITES[words[2]][1])
+    width = count_x * step_x if count_x > 1 else SITES[words[2]][0] * units
+    return [(x, y + index * step_y, x + width, y + index * step_y, SITES[words[2]][1]) for index in range(count_y)]
 
 
 def read_component(words, design):
@@ -367,14 +368,18 @@ def some(names, count=4):
 
 
 # Checks
+def core_of(design):
+    if not design["rows"]:
+        raise ParseError("the DEF has no rows, so the core is unknown")
+    return (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
+            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+
+
 def check_utilization(design, library, level, report):
     band = LEVELS[level]["utilization"]
     if band is None:
         return
-    if not design["rows"]:
-        raise ParseError("the DEF has no rows, so the core is unknown")
-    core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
-            max(row[2] for row in design["rows"]), max(row[3] for row in design["rows"]))
+    core = core_of(design)
     used = 0.0
     for component in design["components"].values():
         cell = library.get(component["cell"])
@@ -418,23 +423,23 @@ def check_keepouts(design, library, halo, report):
     report.item("macros/escape", not crowded,
                 f"a {ESCAPE_CHANNEL_UM:g} um channel free of macros on the pin side of each macro" if not crowded
                 else f"pin channel blocked: {some(crowded)}")
+    # Keep rows, and once legalized the cells, out of each macro's halo
+    keepouts = {}
+    for name, box in boxes.items():
+        own = macros[name]["halo"]
+        keepouts[name] = grow(box, tuple(value / design["units"] for value in own) if own else halo)
+    rows = [f"row at y {row[1]:.2f}" for row in design["rows"] if any(overlap(row, keepout) for keepout in keepouts.values())]
+    starts = {round(row[1], 3) for row in design["rows"]}
+    cells = {name: component for name, component in design["components"].items() if name not in macros}
+    legal = all(round(component["at"][1], 3) in starts for component in cells.values())
     intruders = []
-    for name, component in design["components"].items():
-        if name in macros:
-            continue
-        cell = library.get(component["cell"])
-        if cell is None:
-            raise ParseError(f"no LEF for cell {component['cell']}")
-        box = footprint(component, library)
-        for macro_name, macro_box in boxes.items():
-            keepout = macros[macro_name]["halo"]
-            keepout = tuple(value / design["units"] for value in keepout) if keepout else halo
-            if overlap(grow(macro_box, keepout), box):
-                intruders.append(name)
-                break
-    report.item("macros/keepout", not intruders,
-                f"no cell within the keep-out of {len(boxes)} macros (halo {halo[0]:g} x {halo[1]:g} um)" if not intruders
-                else f"{len(intruders)} cells inside a keep-out: {some(intruders)}")
+    if legal:
+        intruders = [name for name, component in cells.items()
+                     if any(overlap(keepout, footprint(component, library)) for keepout in keepouts.values())]
+    where = "rows and cells" if legal else "rows (cells are not legalized yet, so the rows decide where they land)"
+    report.item("macros/keepout", not rows and not intruders,
+                f"{where} clear of the keep-outs of {len(boxes)} macros (halo {halo[0]:g} x {halo[1]:g} um)" if not rows and not intruders
+                else f"inside a keep-out: {some(rows + intruders)}")
 
 
 def escape_strip(box, side):
@@ -446,8 +451,8 @@ def escape_strip(box, side):
 
 def check_engine_macros(design, library, report):
     macros = macros_of(design, library)
-    die = design["die"]
-    width, height = die[2] - die[0], die[3] - die[1]
+    core = core_of(design)
+    width, height = core[2] - core[0], core[3] - core[1]
     samples = {name: macro for name, macro in macros.items() if macro["cell"] == "fakeram_256x128"}
     metrics = {name: macro for name, macro in macros.items() if macro["cell"] == "fakeram7_64x256"}
     report.item("macros/count", len(samples) == 3 and len(metrics) == 2 and len(macros) == 5,
@@ -466,12 +471,12 @@ def check_engine_macros(design, library, report):
     misplaced = []
     for name, macro in samples.items():
         box = footprint(macro, library)
-        if die[3] - box[3] > 0.1 * height or (box[0] + box[2]) / 2 > die[0] + 0.6 * width:
+        if core[3] - box[3] > 0.1 * height or (box[0] + box[2]) / 2 > core[0] + 0.6 * width:
             misplaced.append(name)
     for name, macro in metrics.items():
-        if die[2] - footprint(macro, library)[2] > 0.1 * width:
+        if core[2] - footprint(macro, library)[2] > 0.1 * width:
             misplaced.append(name)
-    if metrics and die[3] - max(footprint(macro, library)[3] for macro in metrics.values()) > 0.1 * height:
+    if metrics and core[3] - max(footprint(macro, library)[3] for macro in metrics.values()) > 0.1 * height:
         misplaced.append("the metric banks (not at the north)")
     report.item("macros/places", not misplaced,
                 "sample and a priori banks along the north edge at the west, metric banks on the east edge at the north"

@@ -348,11 +348,12 @@ module engine_ctrl
     end
   end
 
-  // A new request while the last one still waits means the fetch schedule has fallen behind.
+  // A new request while the last one still waits means the fetch schedule has fallen behind. The restart term
+  // stays in the property, because disable iff would see its value after the edge that takes the start.
   for (genvar reader = 0; reader < 3; reader++) begin : g_request_check
     request_kept: assert property (
-      @(posedge clk) disable iff (!rst_n || restart)
-      !(run && ahead_valid[reader] && ahead_first[reader]) || !request_valid[reader] || reader_grant[reader]
+      @(posedge clk) disable iff (!rst_n)
+      restart || !(run && ahead_valid[reader] && ahead_first[reader]) || !request_valid[reader] || reader_grant[reader]
     ) else $error("fetch request of reader %0d overwritten before its grant", reader);
   end
 

@@ -41,7 +41,7 @@ module det_engine
   localparam int BACKWARD = 2;
   localparam int APRIORI_DELAY = 5;
 
-  // Input registers
+  // Register the inputs
   logic                      rst_n_q;
   logic                      run_q;
   logic                      start_q;
@@ -89,7 +89,7 @@ module det_engine
     shift_q <= cfg_shift;
   end
 
-  // Gated clock
+  // Gate the pipeline clock
   // Reset forces the gate open so that every gated register sees it, also during a stall.
   logic gated_clk;
 
@@ -100,7 +100,7 @@ module det_engine
     .gated_clk   (gated_clk)
   );
 
-  // Control
+  // Sequence the pass
   logic                         first_pass;
   logic                         read_bank;
   logic [TAPS_BUS-1:0]          taps;
@@ -178,7 +178,7 @@ module det_engine
     .done                   (sts_done)
   );
 
-  // Sample and a priori banks
+  // Store samples and a priori values
   logic [107:0] sample_word;
   logic [107:0] apriori_word;
 
@@ -205,7 +205,7 @@ module det_engine
     .read_data    (apriori_word)
   );
 
-  // Stream readers
+  // Read the streams
   logic [2:0][SAMPLE_WIDTH-1:0] sample;
   logic [2:0][SAMPLE_WIDTH-1:0] apriori;
 
@@ -227,7 +227,7 @@ module det_engine
     );
   end
 
-  // Branch metrics
+  // Compute branch metrics
   logic [LEVELS_BUS-1:0]       levels;
   logic [2:0][GAMMA_BUS-1:0]   gamma;
 
@@ -249,7 +249,7 @@ module det_engine
     );
   end
 
-  // Recursions
+  // Run the recursions
   logic [METRICS_BUS-1:0] forward_metrics;
   logic [METRICS_BUS-1:0] forward_next;
   logic [METRICS_BUS-1:0] unused_acquisition_metrics;
@@ -291,7 +291,7 @@ module det_engine
     .next_metrics (backward_next)
   );
 
-  // Forward metrics for the LLR
+  // Store the forward metrics
   logic [METRICS_BUS-1:0] alpha;
 
   metric_store u_metrics (
@@ -309,7 +309,7 @@ module det_engine
     .alpha           (alpha)
   );
 
-  // LLR and extrinsic value
+  // Compute the LLR
   logic [LLR_WIDTH-1:0]                        llr;
   logic [SAMPLE_WIDTH-1:0]                     ext;
   logic [APRIORI_DELAY:1][SAMPLE_WIDTH-1:0]    apriori_delay;
@@ -347,7 +347,7 @@ module det_engine
     .out        (ext_data)
   );
 
-  // Boundary metrics
+  // Register the boundary metrics
   always_ff @(posedge gated_clk) begin
     if (forward_out_load) begin
       bnd_fwd_out <= forward_next;
@@ -357,7 +357,7 @@ module det_engine
     end
   end
 
-  // Scan chains are stitched after placement
+  // Tie off the scan chains, which are stitched after placement
   logic unused_scan;
 
   assign unused_scan = ^scan_in;

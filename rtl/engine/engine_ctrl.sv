@@ -55,7 +55,7 @@ module engine_ctrl
   output logic                         done
 );
 
-  // Readers
+  // Number the readers
   localparam int FORWARD = 0;
   localparam int ACQUISITION = 1;
   localparam int BACKWARD = 2;
@@ -78,7 +78,7 @@ module engine_ctrl
   typedef logic [COUNT_WIDTH-1:0] count_t;
   typedef logic [SLOT_WIDTH-1:0] slot_t;
 
-  // Slot fields (t + 1) in which each recursion works
+  // Check the slot field (t + 1) of each recursion
   function automatic logic active(int reader, slot_t slot);
     case (reader)
       FORWARD: return (slot >= 1) && (slot <= 72);
@@ -87,7 +87,7 @@ module engine_ctrl
     endcase
   endfunction
 
-  // Position steps in word and lane
+  // Step a position by one lane
   function automatic logic [12:0] position_up(logic [12:0] position);
     if (position[4:0] == 5'(LANES - 1)) begin
       return {position[12:5] + 8'd1, 5'd0};
@@ -115,6 +115,10 @@ module engine_ctrl
     return {8'(position / LANES), 5'(position % LANES)};
   endfunction
 
+  function automatic logic [4:0] lane_at(int position);
+    return 5'(position % LANES);
+  endfunction
+
   logic        bank_held;
   logic        running;
   logic        pass_on;
@@ -127,7 +131,7 @@ module engine_ctrl
   slot_t       reorder_slot;
   logic [STEP_WIDTH-1:0] next_step;
 
-  // Pass configuration
+  // Hold the pass configuration
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_pass <= 1'b1;
@@ -148,7 +152,7 @@ module engine_ctrl
     end
   end
 
-  // Pass state
+  // Track the pass
   // A start taken in a stall still makes the next run cycle run cycle 0, because the gated state already holds
   // its starting values.
   assign pass_on = start | running;
@@ -209,7 +213,7 @@ module engine_ctrl
     backward_out_load <= (count_next == count_t'(RUN_BASE + FIRST_STEP + 2 * WINDOW_LENGTH - 1));
   end
 
-  // Port flags
+  // Register the port flags
   // These follow the gated registers that they mark, so each is set only by an edge that moves the pipeline.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -225,7 +229,7 @@ module engine_ctrl
     end
   end
 
-  // Look-ahead position of every reader
+  // Walk every reader's positions ahead
   // In run cycle c the generator holds step c + 9. A word whose first step it reaches becomes a fetch request in
   // run cycle c + 1, eight cycles before that step, and the lane select follows six stages later.
   count_t           ahead;
@@ -267,14 +271,15 @@ module engine_ctrl
     end
   end
 
-  // Lane-select delay line, stage 1 holds step c + 8 and stage 6 step c + 3
+  // Delay the positions to the lane select
   localparam int STAGES = 6;
 
   logic [STAGES:1][2:0]      stage_valid;
   logic [STAGES:1][2:0]      stage_first;
   logic [STAGES:1][2:0][4:0] stage_lane;
 
-  // Steps 7 and 8 are already in the line at run cycle 0. Both readers that work in slot 0 start a word at step 7.
+  // Stage 1 holds step c + 8 and stage 6 step c + 3. Steps 7 and 8 are already in the line at run cycle 0, and
+  // both readers that work in slot 0 start a word at step 7.
   always_ff @(posedge gated_clk) begin
     if (restart) begin
       stage_valid <= '0;
@@ -282,14 +287,14 @@ module engine_ctrl
       stage_lane <= '0;
       stage_valid[1][FORWARD] <= 1'b1;
       stage_valid[1][ACQUISITION] <= 1'b1;
-      stage_lane[1][FORWARD] <= 5'((FIRST_STEP + 1 - FIRST_STEP) % LANES);
-      stage_lane[1][ACQUISITION] <= 5'((2 * WINDOW_LENGTH - 2) % LANES);
+      stage_lane[1][FORWARD] <= lane_at(1);
+      stage_lane[1][ACQUISITION] <= lane_at(2 * WINDOW_LENGTH - 2);
       stage_valid[2][FORWARD] <= 1'b1;
       stage_valid[2][ACQUISITION] <= 1'b1;
       stage_first[2][FORWARD] <= 1'b1;
       stage_first[2][ACQUISITION] <= 1'b1;
-      stage_lane[2][FORWARD] <= 5'd0;
-      stage_lane[2][ACQUISITION] <= 5'((2 * WINDOW_LENGTH - 1) % LANES);
+      stage_lane[2][FORWARD] <= lane_at(0);
+      stage_lane[2][ACQUISITION] <= lane_at(2 * WINDOW_LENGTH - 1);
     end else begin
       stage_valid[1] <= ahead_valid;
       stage_first[1] <= ahead_first;
@@ -308,7 +313,7 @@ module engine_ctrl
   assign select_lane = stage_lane[STAGES];
   assign select_last = stage_valid[STAGES] & (~stage_valid[STAGES-1] | stage_first[STAGES-1]);
 
-  // Fetch requests, one waiting word per reader
+  // Hold one fetch request per reader
   logic [2:0]      request_valid;
   logic [2:0][7:0] request_word;
   logic [2:0]      eligible;

@@ -25,7 +25,7 @@ module metric_store
   logic [METRICS_BUS-1:0]    stored;
   logic [2*(256-METRICS_BUS)-1:0] unused_high;
 
-  // Banks, one written and the other read in every slot
+  // Write one bank and read the other
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign bank_write[bank] = write && (write_bank == 1'(bank));
     assign bank_enable[bank] = bank_write[bank] || (read && (read_bank == 1'(bank)));

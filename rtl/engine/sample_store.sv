@@ -92,7 +92,7 @@ module sample_store
     end
   end
 
-  // Banks, the one not read takes the writes
+  // Write the bank that is not read
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     assign bank_write[bank] = write_valid && (read_bank != 1'(bank));
     assign bank_enable[bank] = bank_write[bank] || (read && (read_bank == 1'(bank)));

@@ -78,7 +78,7 @@ module stream_reader
     end
   end
 
-  // Checks
+  // Check the schedule
   lane_present: assert property (
     @(posedge clk) disable iff (!rst_n)
     !(run && select_valid) || entry_valid[head]

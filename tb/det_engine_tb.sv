@@ -96,7 +96,7 @@ module det_engine_tb;
 
   // clock and cycle count
   real period_ns;
-  int cycle;
+  int cycle = 0;
 
   initial begin
     period_ns = 1.176;
@@ -1111,6 +1111,7 @@ module det_engine_tb;
     int limit;
     limit = 400000;
     void'($value$plusargs("watchdog=%d", limit));
+    tick();
     wait (cycle >= limit);
     fail($sformatf("watchdog: %0d cycles", limit));
     finish_bench();

@@ -94,7 +94,7 @@ module trellis_det_tb;
   string case_name = "workload";
   int seed = 1;
   int run_sectors = 0;
-  longint max_cycles = 400000;
+  longint max_cycles = 150000;
   realtime clk_period = 1.176;
   realtime reg_period = 5.0;
   realtime reg_phase = 0.0;
@@ -742,6 +742,7 @@ module trellis_det_tb;
         if (reg_stop) break;
         if (reg_ready === 1'b1) begin
           done = 1'b1;
+          last_progress_cycle = cycle;
           slverr = reg_slverr === 1'b1;
           rdata = reg_rdata;
           if ($isunknown(reg_slverr) || (!write && !slverr && $isunknown(reg_rdata)))
@@ -982,7 +983,6 @@ module trellis_det_tb;
     int first_feed;
     int last_feed;
     int passes;
-    logic [31:0] value;
     real throughput;
 
     power_up(40, 6);
@@ -1007,7 +1007,7 @@ module trellis_det_tb;
     throughput = real'(sample_beats_taken) / real'(last_ext_cycle - first_sample_cycle + 1);
     $display("throughput %0.3f sample beats per cycle over %0d cycles (%0d sectors, %0d passes)", throughput,
              last_ext_cycle - first_sample_cycle + 1, last_feed - first_feed + 1, passes);
-    $display("worst pass %s", worst_pass_name);
+    $display("worst pass %0s of %0d timed passes", worst_pass_name, passes_timed);
     $display("FIGURE pass_cycles %0d", worst_pass_cycles);
   endtask
 
@@ -1034,11 +1034,9 @@ module trellis_det_tb;
   endtask
 
   task automatic test_registers();
-    logic [31:0] value;
     logic [31:0] taps;
     int f0;
     int f1;
-    int probe;
 
     power_up(40, 6);
     $display("[%0d] reset values", cycle);
@@ -1500,10 +1498,9 @@ module trellis_det_tb;
     wait (cycle > 0);
     forever begin
       @(posedge clk);
-      if (cycle >= max_cycles || error_count >= 50) begin
-        if (cycle >= max_cycles) fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
-        finish_bench();
-      end
+      if (cycle > last_progress_cycle + 40000) fail("watchdog: nothing moved for 40000 cycles");
+      if (cycle >= max_cycles) fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+      if (cycle >= max_cycles || error_count >= 50 || cycle > last_progress_cycle + 40000) finish_bench();
     end
   end
 

@@ -1050,7 +1050,7 @@ module det_engine_tb;
       "stalls": begin
         run_mode = RUN_RANDOM;
         fill_bank(0, 1, 0);
-        run_sector(0, 1, 0, -1, 8, -1);
+        run_sector(0, 1, $test$plusargs("apriori=bursty"), -1, 8, -1);
       end
 
       "sweep": begin

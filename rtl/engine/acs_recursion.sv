@@ -57,9 +57,22 @@ module acs_recursion
     return (highest - lowest) < 2 ** (METRIC_WIDTH - 1);
   endfunction
 
+  // Arm the checks
+  // Registers hold random values until the reset has passed through its register stages, so the checks start
+  // only after eight cycles with check_spread seen low.
+  bit [3:0] quiet_cycles;
+
+  initial quiet_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (check_spread === 1'b0 && quiet_cycles != 4'd8) begin
+      quiet_cycles <= quiet_cycles + 4'd1;
+    end
+  end
+
   // The reduction is X while any metric or branch metric bit is unknown.
   spread_check: assert property (
-    @(posedge clk) disable iff (!check_spread || ((^{metrics, gamma}) === 1'bx))
+    @(posedge clk) disable iff (quiet_cycles != 4'd8 || check_spread !== 1'b1 || ((^{metrics, gamma}) === 1'bx))
     within_half_circle(candidate)
   ) else $error("ACS candidates span half of the metric circle or more");
 

@@ -93,15 +93,28 @@ module apriori_store
   assign read_data = bank_data[107:0];
   assign unused_high = bank_data[127:108];
 
+  // Arm the checks
+  // Registers hold random values until the reset has passed through its register stages, so the checks start
+  // only after eight cycles with rst_n seen low.
+  bit [3:0] reset_cycles;
+
+  initial reset_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // The last value of a word reaches the pin two cycles before the word can first be written, so a wait of
   // WAIT_LIMIT cycles is the eighth cycle after that value.
   write_bound: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
     !queue_valid || write || (queue_wait < 3'(WAIT_LIMIT))
   ) else $error("a priori word not written within 8 cycles of its last value");
 
   queue_overflow: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
     !(complete && queue_valid) || write
   ) else $error("a priori word completed while the queue is full");
 

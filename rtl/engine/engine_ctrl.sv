@@ -353,17 +353,30 @@ module engine_ctrl
     end
   end
 
+  // Arm the checks
+  // Registers hold random values until the reset has passed through its register stages, so the checks start
+  // only after eight cycles with rst_n seen low.
+  bit [3:0] reset_cycles;
+
+  initial reset_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // A new request while the last one still waits means the fetch schedule has fallen behind. The restart term
   // stays in the property, because disable iff would see its value after the edge that takes the start.
   for (genvar reader = 0; reader < 3; reader++) begin : g_request_check
     request_kept: assert property (
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
       restart || !(run && ahead_valid[reader] && ahead_first[reader]) || !request_valid[reader] || reader_grant[reader]
     ) else $error("fetch request of reader %0d overwritten before its grant", reader);
   end
 
   start_idle: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
     !start || !running
   ) else $error("ctl_start taken while a pass is running");
 

@@ -78,24 +78,37 @@ module stream_reader
     end
   end
 
+  // Arm the checks
+  // Registers hold random values until the reset has passed through its register stages, so the checks start
+  // only after eight cycles with rst_n seen low.
+  bit [3:0] reset_cycles;
+
+  initial reset_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // Check the schedule
   lane_present: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
     !(run && select_valid) || entry_valid[head]
   ) else $error("lane select from a word that has not arrived");
 
   lane_in_word: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
     !(run && select_valid) || (select_lane < 5'(LANES))
   ) else $error("lane select beyond the word");
 
   fetch_room: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
     !grant || room
   ) else $error("fetch issued with no free buffer entry");
 
   capture_free: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1)
     !in_flight || !entry_valid[tail]
   ) else $error("captured word overwrites a word in use");
 

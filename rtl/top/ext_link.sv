@@ -96,14 +96,27 @@ module ext_link (
     end
   end
 
+  // Arm the checks
+  // Registers hold random values until the reset has passed through its register stages, so the checks start
+  // only after eight cycles with rst_n seen low.
+  bit [3:0] reset_cycles;
+
+  initial reset_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
   // Check engine alignment and FIFO room
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (spine_valid == 8'h00) || (spine_valid == 8'hff))
+  assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1) (spine_valid == 8'h00) || (spine_valid == 8'hff))
     else $error("extrinsic beats of the engines are not aligned");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (spine_first == 8'h00) || (spine_first == 8'hff))
+  assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1) !push || (spine_first == 8'h00) || (spine_first == 8'hff))
     else $error("first markers of the engines differ");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (fifo_count != FULL_COUNT))
+  assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1) !push || (fifo_count != FULL_COUNT))
     else $error("extrinsic FIFO overflow");
 
 endmodule

@@ -63,8 +63,19 @@
       "tests/cases/top"
     ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=backpressure +seed=3 +case=short",
+      "+test=registers +seed=3",
+      "+test=core_reset +seed=4",
+      "+test=reg_reset +seed=5",
+      "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=markers +seed=8",
+      "+test=markers +seed=9 +case=short"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/detector.py",

@@ -41,8 +41,18 @@
       "tests/cases/engine"
     ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload +case=nominal",
+      "+test=case +case=extremes",
+      "+test=case +case=extremes_shift7",
+      "+test=case +case=first +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=stalls +case=nominal +seed=1",
+      "+test=stalls +case=extremes +seed=3 +apriori=bursty",
+      "+test=sweep +case=nominal",
+      "+test=apriori +case=nominal +seed=2",
+      "+test=reuse +seed=4",
+      "+test=reset +case=nominal"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/detector.py",

@@ -253,7 +253,13 @@ Where requests meet
    * - A register access while the core is in reset
      - It ends with ``reg_slverr`` and has no effect.
    * - A register access in progress when the core reset is asserted
-     - It ends with ``reg_slverr``. A write that the core had already made is cleared by the reset.
+     - The port sees the core reset through a synchronizer, up to about 3 ``reg_clk`` cycles after ``rst_n`` falls.
+       An access that the core completes before that ends normally, and its write is then cleared by the reset. One
+       still waiting when the port sees the reset ends with ``reg_slverr``.
+   * - ``apr_first`` in the middle of a stream after the pass that reads it has started
+     - The stream restarts at position 0 and ERRORS bit 3 is set. The running pass stalls until the restarted stream
+       has written the words it needs, but it has already read earlier positions of the old stream, so its extrinsic
+       values are not defined. The LDPC decoder must not restart a stream in this way.
    * - A register access that starts in the first cycles after ``rst_n`` rises
      - It ends with ``reg_slverr`` and no effect while the port still sees the core in reset, else normally. Which
        one depends on the phase of the two clocks, so the order is free, and a write is made exactly once or not at all.

@@ -194,8 +194,10 @@ A word n of a sample or a priori bank holds positions 18n to 18n + 17, lane l in
 
 Two metric reads of every slot would meet the forward recursion's writes. For steps (t, 0) and (t, 1) the reads of
 addresses 63 and 62 would be issued in steps (t-1, 62) and (t-1, 63), while the forward recursion writes those
-addresses of the same bank. These two values come instead from two forwarding registers, which copy the forward
-register during steps (t-1, 63) and (t-1, 62).
+addresses of the same bank. These two values are forwarded from the recursion instead. A forwarding register copies
+the forward register at the end of step (t-1, 62) and gives alpha for step (t, 1). For step (t, 0) the LLR's
+capture register loads the forward register directly at the end of step (t-1, 63), which is the cycle in which it
+would have captured the macro's output.
 
 The stream readers fetch a word no earlier than 8 run cycles before the first ACS step that uses it. Reads take
 priority over writes, so a completed packer word waits in a write queue for a cycle without a read. It must be
@@ -226,8 +228,10 @@ writes the arriving value into that entry, for k = 0 to 62. At k = 63 the arrivi
 straight to the output register. The entry is f(k) = k for even windows and f(k) = 62 - k for odd windows, so an
 entry is always read before it is overwritten.
 
-Position p is in the output register during run cycle 139 + p. ``ext_valid`` is high for exactly one clock cycle
-for each value and never during a stall, and ``ext_first`` marks position 0.
+Position p is in the output register during run cycle 139 + p. ``ext_valid`` is a register on the free-running
+clock. It is high for exactly one clock cycle for each value, the cycle after the output register was loaded, and a
+stall that starts in that cycle does not repeat it. ``ext_first`` marks position 0. The boundary strobes behave in
+the same way.
 
 Latency and pass length
 ~~~~~~~~~~~~~~~~~~~~~~~

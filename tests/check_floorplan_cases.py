@@ -13,8 +13,12 @@ passed = failed = 0
 for design in sorted(cases.glob("*.def")):
     # Run the check on one case
     expected = set((design.with_suffix(".expect")).read_text().split())
-    run = subprocess.run([sys.executable, str(root / "scripts" / "check_floorplan.py"), "--level", "det_engine",
-                          "--def", str(design), "--config", str(cases / "engine.mk")], capture_output=True, text=True)
+    if design.name.startswith("top_"):
+        level = ["--level", "trellis_det", "--config", str(cases / "top.mk"), "--lef", str(cases / "det_engine_abstract.lef")]
+    else:
+        level = ["--level", "det_engine", "--config", str(cases / "engine.mk")]
+    run = subprocess.run([sys.executable, str(root / "scripts" / "check_floorplan.py"), "--def", str(design), *level],
+                         capture_output=True, text=True)
     failures = set(re.findall(r"^FAIL (\S+):", run.stdout, re.M))
     last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else ""
 

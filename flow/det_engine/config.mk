@@ -1,0 +1,45 @@
+# det_engine layout settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = det_engine
+export DESIGN_NICKNAME = det_engine
+export VERILOG_FILES = $(RTL_COMMON) $(RTL_ENGINE)
+export SYNTH_NETLIST_FILES = $(ENGINE_NETLIST)
+export SDC_FILE = $(ENGINE_SDC)
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(call cell_libs,SS) $(SRAM_LIBS)
+export FAST_LIB_FILES = $(call cell_libs,FF) $(SRAM_LIBS)
+export TYP_LIB_FILES = $(call cell_libs,TT) $(SRAM_LIBS)
+export ADDITIONAL_LEFS = $(SRAM_LEFS)
+
+# Outline
+# The first placement held 12,510 um2 of cells, taps and SRAMs, so a 54% start needs a 23,170 um2 core:
+# 2818 sites by 564 rows (152.172 x 152.28 um), with 20 sites and 4 rows left to each die edge for the pins.
+export DIE_AREA = 0 0 154.332 154.44
+export CORE_AREA = 1.08 1.08 153.252 153.36
+
+# Floorplan hooks
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/engine_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/engine_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/engine_pdn.tcl
+
+# Macro keep-outs
+# Five microns east and west of each SRAM take the rows out of the escape channels.
+export MACRO_PLACE_HALO = 5 2
+export MACRO_ROWS_HALO_X = 5
+export MACRO_ROWS_HALO_Y = 2
+export ESCAPE_CHANNEL = 5
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Placement
+export PLACE_DENSITY = 0.62
+export SKIP_REPORT_METRICS = 1
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl

@@ -1,0 +1,114 @@
+# Implementation flow through placement
+
+include $(dir $(lastword $(MAKEFILE_LIST)))common.mk
+include $(FLOW_ROOT)/tools/tools.mk
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" $(LAYOUT_FLOW_ARGS)
+ENGINE_CONFIG := $(FLOW_ROOT)/flow/det_engine/config.mk
+TOP_CONFIG := $(FLOW_ROOT)/flow/trellis_det/config.mk
+ENGINE_FLOW = $(ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
+  -o $(ENGINE_RESULTS)/1_2_yosys.v -o $(ENGINE_RESULTS)/1_2_yosys.sdc
+TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+  -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth-engine place-engine abstract-engine synth-top place-top flow-ci
+
+# Engine synthesis
+synth-engine: $(ENGINE_NETLIST)
+
+$(ENGINE_NETLIST): $(RTL_COMMON) $(RTL_ENGINE) $(ENGINE_SDC) $(SYNTH_SCRIPT)
+	$(call synthesize,det_engine,$(RTL_COMMON) $(RTL_ENGINE),$(ENGINE_SDC),$(SRAM_LIBS),$(SRAM_LEFS),$(ENGINE_WORK)/synth)
+
+# Engine floorplan, one rule for each restart point
+$(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_NETLIST)
+	mkdir -p $(ENGINE_RESULTS)
+	cp $(ENGINE_NETLIST) $(ENGINE_RESULTS)/1_2_yosys.v
+	cp $(ENGINE_SDC) $(ENGINE_RESULTS)/1_2_yosys.sdc
+	$(ENGINE_FLOW) do-1_synth
+
+$(ENGINE_RESULTS)/2_1_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb $(ENGINE_CONFIG) $(FLOW_ROOT)/flow/common.mk \
+  $(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl
+	$(ENGINE_FLOW) do-2_1_floorplan
+
+$(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/2_1_floorplan.odb $(FLOW_SCRIPTS)/engine_macros.tcl \
+  $(FLOW_SCRIPTS)/engine_pdn.tcl
+	$(ENGINE_FLOW) $@ $(ENGINE_RESULTS)/2_floorplan.sdc
+
+# Engine placement
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/wire_rc.tcl
+	$(ENGINE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
+	$(ENGINE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Engine reports, views and picture
+$(ENGINE_WORK)/reports/%/summary.txt: $(ENGINE_RESULTS)/%.odb $(FLOW_SCRIPTS)/report_place.tcl
+	$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=report_$* \
+	  PLACE_STAGE=$* PLACE_REPORT_DIR=$(ENGINE_WORK)/reports/$*
+
+$(ENGINE_WORK)/det_engine.png: $(ENGINE_WORK)/reports/3_place/summary.txt $(FLOW_SCRIPTS)/save_picture.tcl
+	$(call picture,$(CELL_LEFS) $(SRAM_LEFS),$(ENGINE_WORK)/reports/3_place/det_engine.def,$@)
+
+place-engine: $(ENGINE_WORK)/reports/3_place/summary.txt $(ENGINE_WORK)/det_engine.png
+
+abstract-engine: $(ENGINE_ABSTRACT)/det_engine.lef
+
+$(ENGINE_ABSTRACT)/det_engine.lef: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_VIEW_SDC) $(FLOW_SCRIPTS)/write_abstract.tcl
+	$(foreach corner,slow typ fast,$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=3_place \
+	  ABSTRACT_DIR=$(ENGINE_ABSTRACT) ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(ENGINE_VIEW_SDC) &&) true
+	test -s $@
+
+$(ENGINE_ABSTRACT)/det_engine_slow.lib $(ENGINE_ABSTRACT)/det_engine_fast.lib $(ENGINE_ABSTRACT)/det_engine_typ.lib: \
+  $(ENGINE_ABSTRACT)/det_engine.lef
+
+# CI: engine through global placement, held to its constraints and floorplan
+flow-ci: $(ENGINE_WORK)/reports/3_3_place_gp/summary.txt
+	$(call check_constraint_log,$(ENGINE_WORK)/logs/asap7/det_engine/base/1_synth.log)
+
+# Top synthesis against the engine's slow view
+synth-top: $(TOP_NETLIST)
+
+$(TOP_NETLIST): $(RTL_COMMON) $(RTL_TOP) $(TOP_SDC) $(SYNTH_SCRIPT) $(ENGINE_ABSTRACT)/det_engine_slow.lib
+	$(call synthesize,trellis_det,$(RTL_COMMON) $(RTL_TOP),$(TOP_SDC),$(ENGINE_ABSTRACT)/det_engine_slow.lib,$(ENGINE_ABSTRACT)/det_engine.lef,$(TOP_WORK)/synth)
+
+# Top floorplan and placement
+$(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_FLOW) do-1_synth
+
+$(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_CONFIG) $(FLOW_ROOT)/flow/common.mk \
+  $(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl $(ENGINE_ABSTRACT)/det_engine.lef
+	$(TOP_FLOW) do-2_1_floorplan
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(FLOW_SCRIPTS)/top_macros.tcl \
+  $(FLOW_SCRIPTS)/top_pdn.tcl
+	$(TOP_FLOW) $@ $(TOP_RESULTS)/2_floorplan.sdc
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/wire_rc.tcl
+	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
+	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_WORK)/reports/%/summary.txt: $(TOP_RESULTS)/%.odb $(FLOW_SCRIPTS)/report_place.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=report_$* \
+	  PLACE_STAGE=$* PLACE_REPORT_DIR=$(TOP_WORK)/reports/$*
+
+$(TOP_WORK)/trellis_det.png: $(TOP_WORK)/reports/3_place/summary.txt $(FLOW_SCRIPTS)/save_picture.tcl
+	$(call picture,$(CELL_LEFS) $(ENGINE_ABSTRACT)/det_engine.lef,$(TOP_WORK)/reports/3_place/trellis_det.def,$@)
+
+place-top: $(TOP_WORK)/reports/3_place/summary.txt $(TOP_WORK)/trellis_det.png
+
+# Picture of a placed level
+# $(1) LEFs, $(2) DEF, $(3) PNG
+define picture
+	@echo "picture: $(3)"
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(1)" PICTURE_DEF=$(2) \
+	  PICTURE_PNG=$(3) PICTURE_WIDTH=800 $(PICTURE_EXE) -exit -no_splash $(FLOW_SCRIPTS)/save_picture.tcl
+	test -s $(3)
+endef
+PICTURE_EXE ?= openroad

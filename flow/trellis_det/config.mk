@@ -1,0 +1,50 @@
+# trellis_det layout settings
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = trellis_det
+export DESIGN_NICKNAME = trellis_det
+export VERILOG_FILES = $(RTL_COMMON) $(RTL_TOP)
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# Corners, with the engine's own view of each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(call cell_libs,SS) $(ENGINE_ABSTRACT)/det_engine_slow.lib
+export FAST_LIB_FILES = $(call cell_libs,FF) $(ENGINE_ABSTRACT)/det_engine_fast.lib
+export TYP_LIB_FILES = $(call cell_libs,TT) $(ENGINE_ABSTRACT)/det_engine_typ.lib
+export ADDITIONAL_LEFS = $(ENGINE_ABSTRACT)/det_engine.lef
+
+# Outline from the engine
+# Four engines and three channels across, two engines and the spine up, inside a margin without rows.
+export TOP_MARGIN = 5
+export TOP_CHANNEL = 10
+export TOP_SPINE = 10
+ENGINE_SIZE := $(shell awk '$$1 == "SIZE" {print $$2, $$4; exit}' $(ENGINE_ABSTRACT)/det_engine.lef 2>/dev/null)
+TOP_WIDTH := $(shell echo $(ENGINE_SIZE) | awk '{printf "%.3f", 2 * $(TOP_MARGIN) + 4 * $$1 + 3 * $(TOP_CHANNEL)}')
+TOP_HEIGHT := $(shell echo $(ENGINE_SIZE) | awk '{printf "%.3f", 2 * $(TOP_MARGIN) + 2 * $$2 + $(TOP_SPINE)}')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = $(TOP_MARGIN) $(TOP_MARGIN) $(shell echo $(TOP_WIDTH) $(TOP_HEIGHT) | awk '{printf "%.3f %.3f", $$1 - $(TOP_MARGIN), $$2 - $(TOP_MARGIN)}')
+
+# Floorplan hooks
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Engine keep-outs
+# Rows stop 1 um short of each engine, so the channels keep 8 um of rows.
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# Routing
+# Signals cross the engines on M6 and M7 alone, because the engines own M1 to M5.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# Placement
+export PLACE_DENSITY = 0.55
+export SKIP_REPORT_METRICS = 1

@@ -34,46 +34,81 @@ endef
 LAYOUT_FLOW_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
 
 # Equivalence of the placed engine with its RTL
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
-# with every input one folder below.
+# The proof runs in two jobs: the RTL against the synthesized netlist, guided by the stages of synthesis,
+# then that netlist against the placed one, register by register. The checker refuses paths through links
+# and inputs in its own folder, so each job runs in the real build folder with its inputs one folder below.
 EQUIV_ENGINE_DIR = $(ENGINE_WORK)/equiv
 EQUIV_ENGINE_NETLIST ?= $(ENGINE_WORK)/reports/3_3_place_gp/det_engine.v
+EQUIV_LIBS = $(call cell_libs,SS) $(SRAM_LIBS)
 
 .PHONY: equiv-engine
 equiv-engine: $(EQUIV_ENGINE_NETLIST) $(ENGINE_NETLIST)
-	@echo "equivalence: placed det_engine against its RTL"
+	@echo "equivalence: det_engine, RTL to synthesis to placement"
 	rm -rf $(EQUIV_ENGINE_DIR) && mkdir -p $(EQUIV_ENGINE_DIR)/in
+	cp $(ENGINE_NETLIST) $(EQUIV_ENGINE_DIR)/in/synth.v
 	cp $(EQUIV_ENGINE_NETLIST) $(EQUIV_ENGINE_DIR)/in/placed.v
-	$(SYNTH_EXE) ref --top det_engine $(foreach lib,$(call cell_libs,SS) $(SRAM_LIBS),--lib $(lib)) \
+	cp -r $(ENGINE_WORK)/synth/stages $(EQUIV_ENGINE_DIR)/in/stages
+	@$(SYNTH_EXE) ref --top det_engine $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
 	  -o $(EQUIV_ENGINE_DIR)/in/ref.v --findings $(EQUIV_ENGINE_DIR)/in/ref.findings \
 	  --ignore-assertions $(RTL_COMMON) $(RTL_ENGINE) > $(EQUIV_ENGINE_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQUIV_ENGINE_DIR)/ref.log; exit 1; }
-	cp -r $(ENGINE_WORK)/synth/stages $(EQUIV_ENGINE_DIR)/in/stages
-	$(call equiv_job,det_engine,$(EQUIV_ENGINE_DIR))
-	cd $$(realpath $(EQUIV_ENGINE_DIR)) && $(EQUIV_EXE) --config job.yaml > equiv.log 2>&1; \
-	  status=$$?; tail -15 equiv.log; \
-	  if [ $$status -ne 0 ]; then echo "equivalence: FAILED (exit $$status)"; exit 1; fi
+	$(call equiv_rtl_job,det_engine,$(EQUIV_ENGINE_DIR))
+	$(call equiv_layout_job,det_engine,$(EQUIV_ENGINE_DIR))
+	$(call equiv_run,$(EQUIV_ENGINE_DIR),rtl)
+	$(call equiv_run,$(EQUIV_ENGINE_DIR),layout)
 	@echo "equivalence: det_engine placed netlist proved equal to the RTL"
 
-# Job file
-# scan_en is held low because the scan flops take SI while it is high; the clock gate's test enable goes with it.
-define equiv_job
-	( echo "input_paths:"; \
+# RTL against synthesis
+# The engine is used only after a reset, which its synchronous rst_n takes through the port register and the
+# clock gate, so the job resets it for four clocks. Values that the RTL leaves open (reads past the end of a
+# word) may take any value when the reference's findings name them. scan_en is held low, so the scan flops
+# load their data and the clock gate's test enable is off.
+define equiv_rtl_job
+	@( echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(1)'"; \
 	  echo "verilog_design2_top: '$(1)'"; \
-	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(call cell_libs,SS) $(SRAM_LIBS),'$(lib)'))]"; \
+	  echo "liberty_files: [$(call equiv_list,$(EQUIV_LIBS))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: free"; \
+	  if grep -qE "^(x|undriven|full_case|parallel_case) " $(2)/in/ref.findings; \
+	  then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
 	  echo "constants: {scan_en: 0}"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(FLOW_THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: 'report.json'" ) > $(2)/job.yaml
+	  echo "report_json: 'rtl.json'" ) > $(2)/rtl.yaml
 endef
+
+# Synthesis against placement, register by register
+define equiv_layout_job
+	@( echo "input_paths:"; \
+	  echo "  - ['in/synth.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(call equiv_list,$(EQUIV_LIBS))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(FLOW_THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'layout.json'" ) > $(2)/layout.yaml
+endef
+
+# Run one job; only exit status 0 is a proof
+define equiv_run
+	@echo "equivalence: job $(2)"
+	@cd $$(realpath $(1)) && $(EQUIV_EXE) --config $(2).yaml > $(2).log 2>&1; status=$$?; \
+	  grep -E "Verdict|diagnosis" $(2).log | cut -c1-400; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: job $(2) FAILED (exit $$status)"; exit 1; fi
+endef
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
+equiv_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))

@@ -31,8 +31,9 @@ foreach inst [$block getInsts] {
   }
 
   # Rebuild the flop as SDFH of the same drive and flavour
-  # Loop SI back from the flop's own output until the chains are stitched by location after global
-  # placement, because an open SI is an unconstrained endpoint.
+  # Tie SI to scan_en until the chains are stitched by location after global placement.
+  # An open SI would be an unconstrained endpoint, a loop from QN would give the register a reader that the
+  # RTL lacks, and the D net would load the functional paths; scan_en is constant in functional mode.
   set scan_master [$db findMaster SDFHx${size}_ASAP7_75t_$vt]
   set nets {}
   foreach pin {D CLK QN} {
@@ -48,11 +49,7 @@ foreach inst [$block getInsts] {
       [$scan_inst findITerm $pin] connect $net
     }
   }
-  set loop [dict get $nets QN]
-  if {$loop == "NULL"} {
-    set loop [dict get $nets D]
-  }
-  [$scan_inst findITerm SI] connect $loop
+  [$scan_inst findITerm SI] connect $scan_enable
   [$scan_inst findITerm SE] connect $scan_enable
   if {$status != "NONE"} {
     $scan_inst setLocation {*}$location

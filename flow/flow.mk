@@ -108,7 +108,7 @@ place-top: $(TOP_WORK)/reports/3_place/summary.txt $(TOP_WORK)/trellis_det.png
 define picture
 	@echo "picture: $(3)"
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)/asap7_tech_1x_201209.lef $(1)" PICTURE_DEF=$(2) \
-	  PICTURE_PNG=$(3) PICTURE_WIDTH=800 $(PICTURE_EXE) -exit -no_splash $(FLOW_SCRIPTS)/save_picture.tcl
+	  PICTURE_PNG=$(3) PICTURE_WIDTH=500 $(PICTURE_EXE) -exit -no_splash $(FLOW_SCRIPTS)/save_picture.tcl
 	test -s $(3)
 endef
 PICTURE_EXE ?= openroad

@@ -45,7 +45,8 @@ CLOCK_PIN_SHARE = 0.10
 
 SCAN_FLOP = re.compile(r"^SDF")
 PLAIN_STORAGE = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
-PASS_CELL = re.compile(r"^(BUF|INV|HB\dx)")
+PASS_CELL = re.compile(r"^(BUF|INV|HB\dx|CKINV|CKBUF)")
+INVERTING_CELL = re.compile(r"^(INV|CKINV)")
 LAYER_NUMBER = re.compile(r"^M(\d+)$")
 
 SITES = {}
@@ -656,9 +657,9 @@ def check_scan(design, library, level, reset_sync, report):
 
     # Trace each scan and test enable back to scan_en
     gates = {name for name, component in components.items() if component["cell"].startswith("ICG")}
-    loose = [name for name in sorted(scan | gates) if netlist.source_through_buffers(netlist.net_of.get((name, "SE"))) != ("PIN", "scan_en")]
+    loose = [name for name in sorted(scan | gates) if netlist.source_through_buffers(netlist.net_of.get((name, "SE"))) != (("PIN", "scan_en"), False)]
     report.item("scan/enable", not loose, f"{len(scan)} scan enables and {len(gates)} clock-gate test enables driven from scan_en"
-                if not loose else f"{len(loose)} enables not driven from scan_en: {some(loose)}")
+                if not loose else f"{len(loose)} enables not driven from scan_en, or driven inverted: {some(loose)}")
 
 
 class Netlist:
@@ -711,13 +712,16 @@ class Netlist:
         return found
 
     def source_through_buffers(self, net):
+        """The driver behind a chain of buffers and inverters, and whether the chain inverts."""
+        inverted = False
         for _ in range(64):
             source = self.driver.get(net)
             if source is None or source[0] == "PIN" or not PASS_CELL.match(self.cell_of(source[0])):
-                return source
+                return source, inverted
+            inverted ^= bool(INVERTING_CELL.match(self.cell_of(source[0])))
             inputs = [pin for pin, data in self.library[self.cell_of(source[0])]["pins"].items() if data["direction"] == "INPUT"]
             net = self.net_of.get((source[0], inputs[0]))
-        return None
+        return None, inverted
 
 
 def main():

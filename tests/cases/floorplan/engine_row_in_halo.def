@@ -19,7 +19,7 @@ COMPONENTS 11 ;
 - chain1 SDFHx1_ASAP7_75t_R + PLACED ( 22014 19980 ) N ;
 - chain2 SDFHx1_ASAP7_75t_R + PLACED ( 24012 19980 ) N ;
 - chain3 SDFHx1_ASAP7_75t_R + PLACED ( 26010 19980 ) N ;
-- u_clock_gate BUFx2_ASAP7_75t_R + PLACED ( 28008 19980 ) N ;
+- u_scan_en_buffer BUFx2_ASAP7_75t_R + PLACED ( 28008 19980 ) N ;
 - u_gate/icg ICGx1_ASAP7_75t_R + PLACED ( 30006 19980 ) N ;
 END COMPONENTS
 
@@ -64,8 +64,8 @@ NETS 11 ;
 - scan_out[1] ( PIN scan_out[1] ) ( chain1 QN ) + USE SIGNAL ;
 - scan_out[2] ( PIN scan_out[2] ) ( chain2 QN ) + USE SIGNAL ;
 - scan_out[3] ( PIN scan_out[3] ) ( chain3 QN ) + USE SIGNAL ;
-- scan_en ( PIN scan_en ) ( u_clock_gate A ) + USE SIGNAL ;
-- scan_en_buffered ( u_clock_gate Y ) ( chain0 SE ) ( chain1 SE ) ( chain2 SE ) ( chain3 SE ) ( u_gate/icg SE ) + USE SIGNAL ;
+- scan_en ( PIN scan_en ) ( u_scan_en_buffer A ) + USE SIGNAL ;
+- scan_en_buffered ( u_scan_en_buffer Y ) ( chain0 SE ) ( chain1 SE ) ( chain2 SE ) ( chain3 SE ) ( u_gate/icg SE ) + USE SIGNAL ;
 - clk ( PIN clk ) ( chain0 CLK ) ( chain1 CLK ) ( chain2 CLK ) ( chain3 CLK ) ( u_gate/icg CLK ) + USE CLOCK ;
 END NETS
 

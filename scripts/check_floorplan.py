@@ -728,7 +728,8 @@ def main():
     parser = argparse.ArgumentParser(description="Hold a placed DEF and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", action="append", default=[], help="make file with the flow's settings; may repeat")
+    parser.add_argument("--config", action="append", default=[],
+                        help="make file with the flow's settings; may repeat; default flow/LEVEL/config.mk")
     parser.add_argument("--lef", action="append", default=[], help="extra LEF, such as the engine's abstract at the top; may repeat")
     parser.add_argument("--halo", type=float, nargs=2, default=None, metavar=("X", "Y"),
                         help="macro keep-out in um where the DEF gives none; default MACRO_PLACE_HALO")
@@ -740,7 +741,8 @@ def main():
     report = Report()
     try:
         print(f"check_floorplan: {args.level} from {args.def_file}", flush=True)
-        config = read_config(args.config)
+        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+        config = read_config(args.config or [os.path.join(root, "flow", args.level, "config.mk")])
         platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
         lefs = sorted(glob.glob(os.path.join(platform, "*.lef"))) + args.lef
         if not lefs:

@@ -28,6 +28,8 @@ module stream_reader
   logic              in_flight;
   logic              release_head;
   logic [1:0]        used;
+  logic [31:0][5:0]  head_sample;
+  logic [31:0][5:0]  head_apriori;
 
   // Release the head word after its last lane select
   assign release_head = run && select_valid && select_last;
@@ -71,10 +73,14 @@ module stream_reader
   end
 
   // Select the lane for the step three run cycles ahead
+  // The head word is padded with zero lanes up to 32, so every value of the 5-bit lane index selects a lane.
+  assign head_sample = 192'(entry_sample[head]);
+  assign head_apriori = 192'(entry_apriori[head]);
+
   always_ff @(posedge gated_clk) begin
     if (select_valid) begin
-      sample <= entry_sample[head][6*select_lane +: 6];
-      apriori <= entry_apriori[head][6*select_lane +: 6];
+      sample <= head_sample[select_lane];
+      apriori <= head_apriori[select_lane];
     end
   end
 

@@ -32,27 +32,47 @@ module apr_link (
   link_state_t state;
   link_state_t state_next;
 
-  logic                  accept;
+  logic                  pin_valid;
+  logic                  pin_first;
+  logic                  pin_stop;
+  logic [47:0]           pin_data;
+  logic                  ready_seen;
+  logic                  take;
   logic                  take_stop;
   logic                  take_first;
   logic                  take_value;
   logic                  stream_end;
   logic [12:0]           position;
+  logic [12:0]           position_next;
   logic [4:0]            lane;
-  logic                  forward_valid;
-  logic                  forward_first;
   logic                  forward_word;
-  logic [47:0]           forward_data;
+  logic                  may_close;
   logic                  word_at_pin;
   logic [AGE_STAGES-1:0] word_age;
 
-  // Classify the beat at the port
+  // Register the beat at the pins
+  always_ff @(posedge clk) begin
+    pin_valid <= apr_valid;
+    pin_first <= apr_first;
+    pin_stop <= apr_stop;
+    pin_data <= apr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= apr_ready;
+    end
+  end
+
+  // Classify the beat
   // A stop ends the sector only in place of a first beat. Inside a stream it is an ordinary beat.
-  assign accept = apr_valid & apr_ready;
-  assign take_stop = accept & apr_stop & (state == WAIT_FIRST);
-  assign take_first = accept & apr_first & !take_stop;
-  assign take_value = accept & !take_stop & (apr_first | (state == STREAM));
-  assign stream_end = take_value & !apr_first & (position == LAST_POSITION);
+  assign take = pin_valid & ready_seen;
+  assign take_stop = take & pin_stop & (state == WAIT_FIRST);
+  assign take_first = take & pin_first & !take_stop;
+  assign take_value = take & !take_stop & (pin_first | (state == STREAM));
+  assign stream_end = take_value & !pin_first & (position == LAST_POSITION);
 
   always_comb begin
     state_next = state;
@@ -65,71 +85,60 @@ module apr_link (
     end
   end
 
+  // Count positions and word lanes
+  always_comb begin
+    position_next = position;
+    if (take_first) begin
+      position_next = 13'd1;
+    end else if (take_value) begin
+      position_next = position + 13'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    position <= position_next;
+    if (take_first) begin
+      lane <= 5'd1;
+    end else if (take_value) begin
+      lane <= (lane == LAST_LANE) ? 5'd0 : lane + 5'd1;
+    end
+  end
+
   // Open and close the link
-  // The ready register looks at the beat being accepted, so the link closes right after a stream's last beat.
+  // Ready cannot see the beat arriving in its own cycle. Whenever that beat could close the link (any beat while
+  // a first beat is expected, the last beat of a stream), ready is dropped for the following cycle.
+  assign may_close = (state_next == WAIT_FIRST) | ((state_next == STREAM) & (position_next == LAST_POSITION));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= CLOSED;
       apr_ready <= 1'b0;
     end else begin
       state <= state_next;
-      apr_ready <= (state_next != CLOSED);
-    end
-  end
-
-  // Count positions and word lanes
-  always_ff @(posedge clk) begin
-    if (take_first) begin
-      position <= 13'd1;
-      lane <= 5'd1;
-    end else if (take_value) begin
-      position <= position + 13'd1;
-      lane <= (lane == LAST_LANE) ? 5'd0 : lane + 5'd1;
+      apr_ready <= (state_next != CLOSED) & !(apr_ready & may_close);
     end
   end
 
   // Report stops and dropped or restarting beats
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      sector_end <= 1'b0;
-      beat_discarded <= 1'b0;
-      stream_restarted <= 1'b0;
-    end else begin
-      sector_end <= take_stop;
-      beat_discarded <= accept & (state == WAIT_FIRST) & !apr_first & !apr_stop;
-      stream_restarted <= accept & (state == STREAM) & apr_first;
-    end
-  end
-
-  // Register the beat at the port
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      forward_valid <= 1'b0;
-    end else begin
-      forward_valid <= take_value;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    forward_first <= apr_first;
-    forward_word <= !apr_first & (lane == LAST_LANE);
-    forward_data <= apr_data;
-  end
-
-  assign stream_start = forward_valid & forward_first;
+  assign sector_end = take_stop;
+  assign beat_discarded = take & (state == WAIT_FIRST) & !pin_first & !pin_stop;
+  assign stream_restarted = take & (state == STREAM) & pin_first;
 
   // Drive the spine registers of every engine
+  assign stream_start = take_value & pin_first;
+  assign forward_word = !pin_first & (lane == LAST_LANE);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_valid <= '0;
     end else begin
-      engine_valid <= {8{forward_valid}};
+      engine_valid <= {8{take_value}};
     end
   end
 
   always_ff @(posedge clk) begin
-    engine_first <= {8{forward_first}};
-    engine_data <= forward_data;
+    engine_first <= {8{pin_first}};
+    engine_data <= pin_data;
   end
 
   // Age each completed word before it counts as written
@@ -140,11 +149,28 @@ module apr_link (
       word_at_pin <= 1'b0;
       word_age <= '0;
     end else begin
-      word_at_pin <= forward_valid & forward_word;
+      word_at_pin <= take_value & forward_word;
       word_age <= {word_age[AGE_STAGES-2:0], word_at_pin};
     end
   end
 
   assign word_written = word_age[AGE_STAGES-1];
+
+  // Arm the checks
+  // Registers hold random values until the reset has passed through its register stages, so the checks start
+  // only after eight cycles with rst_n seen low.
+  bit [3:0] reset_cycles;
+
+  initial reset_cycles = 4'd0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && reset_cycles != 4'd8) begin
+      reset_cycles <= reset_cycles + 4'd1;
+    end
+  end
+
+  // Check that no beat is taken while the link is closed
+  assert property (@(posedge clk) disable iff (reset_cycles != 4'd8 || rst_n !== 1'b1) !take || (state != CLOSED))
+    else $error("a priori beat taken while the link is closed");
 
 endmodule

@@ -21,11 +21,16 @@ module ext_link (
   logic [7:0]       spine_first;
   logic [7:0][5:0]  spine_data;
   logic             push;
-  logic             pop;
   logic [3:0]       write_pointer;
   logic [3:0]       read_pointer;
   logic [48:0]      entry [DEPTH];
-  logic [48:0]      head;
+  logic             ready_seen;
+  logic             shown;
+  logic             candidate_seen;
+  logic             advance;
+  logic [48:0]      candidate;
+  logic             candidate_valid;
+  logic             load;
 
   // Take each engine output next to its pins
   always_ff @(posedge clk) begin
@@ -62,37 +67,52 @@ module ext_link (
     assign entry[i] = value;
   end
 
-  // Move the oldest beat into the port register
-  assign head = entry[read_pointer];
-  assign pop = (fifo_count != '0) & (!ext_valid | ext_ready);
+  // Offer the oldest beat not yet in the port register
+  // The pointer and count learn one cycle late that the port register took a beat, from registered copies of
+  // ext_ready and ext_valid, so the candidate skips the entry taken in the previous cycle.
+  assign advance = (ready_seen | !shown) & candidate_seen;
+  assign candidate = entry[read_pointer + 4'(advance)];
+  assign candidate_valid = (fifo_count > 5'(advance));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
       fifo_count <= '0;
+      shown <= 1'b0;
+      candidate_seen <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 4'(push);
-      read_pointer <= read_pointer + 4'(pop);
-      fifo_count <= fifo_count + 5'(push) - 5'(pop);
+      read_pointer <= read_pointer + 4'(advance);
+      fifo_count <= fifo_count + 5'(push) - 5'(advance);
+      shown <= ext_valid;
+      candidate_seen <= candidate_valid;
     end
   end
+
+  always_ff @(posedge clk) begin
+    ready_seen <= ext_ready;
+  end
+
+  // Load the port register when it is empty or its beat is taken
+  // ext_ready reaches only this load enable and its own copy, which keeps the port's input path to one gate.
+  assign load = ext_ready | !ext_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ext_valid <= 1'b0;
       ext_first <= 1'b0;
-    end else if (pop) begin
-      ext_valid <= 1'b1;
-      ext_first <= head[48];
-    end else if (ext_ready) begin
-      ext_valid <= 1'b0;
+    end else if (load) begin
+      ext_valid <= candidate_valid;
+      if (candidate_valid) begin
+        ext_first <= candidate[48];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      ext_data <= head[47:0];
+    if (load && candidate_valid) begin
+      ext_data <= candidate[47:0];
     end
   end
 

@@ -33,6 +33,7 @@ module iter_sched (
   // Run only while the FIFO holds at most 10 beats
   // A run decision reaches the FIFO count five cycles later (scheduler, spine and engine pin registers, engine
   // output, spine and FIFO), so up to five beats are on their way when run falls. One more is kept in reserve.
+  // The count still holds a beat that the port register took in the previous cycle, which only errs on the safe side.
   localparam logic [4:0] FIFO_LIMIT = 5'd10;
 
   logic        start_sector;

@@ -140,6 +140,10 @@ A sector is 9,216 beats, and its first beat carries ``smp_first``. The sample di
 and it falls after the last beat of a sector until that sector's pass 0 starts. At the sustained rate the FIR is
 therefore held off while passes of the previous sector continue.
 
+While only the last beat of a sector is missing, ``smp_ready`` is low in every cycle that follows a cycle in which it
+was high, so it is high at most every second cycle. A sender that offers the last beat right after the one before
+it sees no gap.
+
 A priori values
 ~~~~~~~~~~~~~~~
 
@@ -153,6 +157,10 @@ has finished a pass, the link opens for the LDPC decoder's answer, which is one 
 The next pass starts as soon as positions 0 to 143 (words 0 to 7) are written in every engine. From then on the
 engines stall whenever the acquisition would read a word that is not yet written, so the stream may arrive at any
 rate. ``apr_ready`` stays low after the stream's last beat until the pass that uses it has finished.
+
+While the link waits for a first beat or a stop beat, and while only the last beat of a stream is missing,
+``apr_ready`` is low in every cycle that follows a cycle in which it was high. Such a beat is therefore taken at most
+every second cycle, and no beat is taken after the one that closes the link.
 
 Extrinsic values
 ~~~~~~~~~~~~~~~~
@@ -305,4 +313,6 @@ balanced to the same insertion delay.
      - 3.0 ns
 
 Every port is registered inside the block, and every input is meant to be driven from a register of the
-neighbour and every output to end at one.
+neighbour and every output to end at one. The one input that meets logic before its register is ``ext_ready``,
+which enables the output register through a single gate, because the next beat must be shown in the cycle after a
+beat is taken.

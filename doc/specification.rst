@@ -472,6 +472,15 @@ clock to the pin, whatever the insertion delay is.
      -
      - 3.0 ns
 
+Every stream input of the top except ``ext_ready`` goes straight into a register at the pin, and every output
+comes from one. The readies are computed from these registers, so a ready cannot see the beat offered in its own
+cycle. To avoid taking a beat that the block cannot hold, each ready drops for one cycle after any cycle in which the
+beat it may have admitted could close its port. The beats reach the engines' spine registers two cycles after they
+are taken. ``ext_ready`` enables the output register through one gate and is copied into a register, and the FIFO's
+pointer and count follow that copy one cycle late. The count is then at most one beat high, which keeps the run rule
+on the safe side. The register port's inputs reach only a few gates before their registers, well inside the 2.5 ns
+left of the ``reg_clk`` period.
+
 Every engine port except clock and scan is registered inside the engine next to its pin, and every top register
 that meets an engine port stands in the spine next to that engine's pins. The engine's budget is therefore set at
 500 ps outside the engine for every input and output, which leaves 641 ps inside for a pin register's input path

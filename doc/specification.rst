@@ -496,9 +496,12 @@ R180, so every engine's pins face the spine. The spine and the vertical channels
 is 5 um. Samples enter at the west end of the spine, the LDPC links leave at the east end, and the register port,
 clocks, resets and scan pins sit at the south centre.
 
-With 54% starting utilization, counted as standard cells plus macros over the core, an engine of about 24,000
-cells and 7,326 um\ :sup:`2` of SRAM comes to about 141 um square, and the top to 5 + 4 x 141 + 3 x 10 + 5 = 604 um
-by 5 + 2 x 141 + 10 + 5 = 302 um. The outline is recomputed from the first placed engine and frozen at RTL freeze.
+The plan sized an engine of about 24,000 cells and 7,326 um\ :sup:`2` of SRAM at 54% utilization, counted as
+standard cells plus macros over the core, to about 141 um square. The first placed engine holds 35,700 cells with
+5,150 um\ :sup:`2` of cell area, so the same utilization needs (5,150 + 7,326) / 0.54 = 23,100 um\ :sup:`2` of core.
+On the placement grid this gives an engine of 154.3 by 154.4 um, and the top follows at
+5 + 4 x 154.3 + 3 x 10 + 5 = 657.3 um by 5 + 2 x 154.4 + 10 + 5 = 328.9 um, which keeps the 2:1 ratio. The outline
+is frozen at RTL freeze.
 
 In the engine, the spine-facing edge is south and every signal pin is on it. The three 256x128 macros stand along
 the north edge at the west, each mirrored so that its pins face east into a 5 um escape channel. The two 64x256
@@ -551,9 +554,13 @@ Timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV and 35 ps setup un
 10% wire capacitance and replaces banned cells. LVT is the base flavour, RVT serves paths with slack, and SLVT is at
 most 25% of cells.
 
-The sizing parameter ``NUM_STATES`` sets the trellis size. It is 16 as planned, and 8 with reduced-state tap
-feedback is allowed only if the engine synthesizes far over its estimate of 24,000 cells. The top's estimate is
-14,000 cells. The choice and the counts of the first synthesis are recorded in the run records.
+The sizing parameter ``NUM_STATES`` sets the trellis size. 16 states are planned, and 8 with reduced-state tap
+feedback are allowed if the engine synthesizes far over its estimate of 24,000 cells. The first synthesis gave
+32,717 cells with 16 states, 36% over the estimate and under the limit of 48,000. An 8-state engine would still need
+32 branch metrics a step, because each of its 16 branches needs both values of the fed-back bit, and it would add
+the survivor bit's select to every ACS loop. It would save only half of the recursions, the LLR sums and the metric
+buses, about 5,000 cells by the per-unit counts, and it would lose detection performance. ``NUM_STATES`` is
+therefore 16. The top synthesized to 8,871 cells against its estimate of 14,000.
 
 Kit update
 ----------

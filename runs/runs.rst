@@ -1,0 +1,80 @@
+Run table
+=========
+
+Each row is one run of the flow from a clean build folder, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+35 ps setup uncertainty. Placement slack uses estimated wires and ideal clocks. The records beside this table give
+the cause and the fix of each run that decided something.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - Setup WNS
+     - Setup TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area
+   * - first synthesis
+     - 243797a
+     - det_engine
+     - synthesis
+     - -51.9 ps (ideal, before repair)
+     - -5,565 ps
+     - not run
+     - not run
+     - not run
+     - 4,315 um\ :sup:`2` (32,717 cells)
+   * - first synthesis
+     - 243797a
+     - trellis_det
+     - synthesis
+     - -257 ps (ideal, before repair)
+     - -7,512 ps
+     - not run
+     - not run
+     - not run
+     - 8,871 cells and 8 engines
+   * - first placement
+     - 243797a
+     - det_engine
+     - detailed placement
+     - +45.7 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,151 um\ :sup:`2` (35,732 cells)
+   * - first placement
+     - 243797a
+     - trellis_det
+     - detailed placement
+     - -35.0 ps, then +2.3 ps in a repeat after the scan-input ties
+     - -73 ps, then 0
+     - not run
+     - not run
+     - not run
+     - 2,106 um\ :sup:`2` (11,710 cells) and 8 engines
+   * - registered top inputs
+     - de30f05
+     - det_engine
+     - detailed placement
+     - +56.5 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,137 um\ :sup:`2` (35,399 cells)
+   * - registered top inputs
+     - de30f05
+     - trellis_det
+     - detailed placement
+     - +86.9 ps
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,083 um\ :sup:`2` (11,243 cells) and 8 engines

@@ -77,7 +77,8 @@ with the same pass length (4,767 cycles at the top).
 
 The top's worst path is now the wire from the ``apr_first`` pin to its register (5 cells, all buffers), and the
 engine's are the tap registers into the level table (+56.5 ps, 17 cells) and the LLR unit's second max-tree stage
-(+56.8 ps, 30 cells). The engine's placement varies by about 10 ps between runs, as the two figures above show.
+(+56.8 ps, 30 cells).
+The engine's own change between the two runs is the stream reader's padded head word.
 
 .. image:: det_engine_place.png
 

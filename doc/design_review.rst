@@ -19,36 +19,38 @@ severity, the fix in the specification, and the test, assertion or flow run that
        second sector reads back the OR of both sectors.
      - serious
      - The project's own overwriting model for both SRAM types. The kit's models are never used.
-     - top bench run ``workload`` (the third sector reuses bank 1 with bits cleared), engine bench run
-       ``bank_reuse``
+     - top bench run ``workload`` (the third sector reuses bank 1 with bits cleared), engine bench run ``reuse``
    * - R2
      - With 7-bit branch metrics two ACS candidates can differ by 635, more than half the 10-bit range, and the LLR
        sums can spread over more than the whole range.
      - serious
      - Branch metrics limited to 102. LLR sums formed from state-0-relative metrics in 12 bits.
-     - engine bench run ``extremes``, the ACS spread assertion in ``acs_recursion``
+     - engine bench runs ``case`` with ``extremes`` and ``extremes_shift7``, the ACS spread assertion in
+       ``acs_recursion``
    * - R3
      - A priori counted in link beats. Word 7 is still in the packer when the acquisition reads position 127.
      - serious
      - Pass p+1 starts when words 0 to 7 are written in every engine. Later windows wait on written words (the run
        rule with A(n)).
-     - top bench run ``backpressure`` (slow, bursty a priori stream), engine bench run ``apr_slow``
+     - top bench run ``backpressure`` (slow, bursty a priori stream), engine bench run ``apriori``
    * - R4
      - A stall between an SRAM read and its capture loses the read, and every later position shifts.
      - serious
      - The metric banks are on the gated clock. The sample and a priori readers fetch only in run cycles into a
        skid buffer on the free-running clock.
-     - engine bench run ``stalls`` (a stall at every cycle position of a slot), reader assertions
+     - engine bench runs ``sweep`` (a stall at every cycle position of a slot) and ``stalls``, the reader
+       assertions
    * - R5
      - A core reset during a stall. Gated flops get no clock edge and keep the stalled pass's state.
      - serious
      - The clock gate's enable is ``run`` or reset.
-     - engine bench run ``reset_stall``, top bench run ``core_reset``
+     - engine bench run ``reset``, top bench run ``core_reset``
    * - R6
      - Pass 0 waits for a priori values that the LDPC decoder never sends, or reads stale values from the bank.
      - serious
      - The first-pass flag forces the a priori term to zero and exempts pass 0 from the a priori rule.
-     - top bench run ``min_resets`` (first sector after reset from a random start state)
+     - top bench run ``resets`` (first sector after reset from a random start state), engine bench run ``case``
+       with ``first`` from a random start state
    * - R7
      - The kit update slows the ACS and max-tree selects and the SLVT carry cells, 60 to 90 ps on a loop, against
        35 ps of planned slack.

@@ -12,7 +12,8 @@ ENGINE_FLOW = $(ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ENGINE_WORK) \
 TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth-engine place-engine abstract-engine synth-top place-top flow-ci
+.PHONY: synth-engine place-engine cts-engine grt-engine route-engine report-engine abstract-engine synth-top place-top \
+  report-top flow-ci
 
 # Engine synthesis
 synth-engine: $(ENGINE_NETLIST)
@@ -36,11 +37,34 @@ $(ENGINE_RESULTS)/2_floorplan.odb: $(ENGINE_RESULTS)/2_1_floorplan.odb $(FLOW_SC
 	$(ENGINE_FLOW) $@ $(ENGINE_RESULTS)/2_floorplan.sdc
 
 # Engine placement
-$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/wire_rc.tcl
+$(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/wire_rc.tcl \
+  $(FLOW_SCRIPTS)/scan_stitch.tcl
 	$(ENGINE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	$(ENGINE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Engine clock tree
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/engine_cts_pre.tcl \
+  $(FLOW_SCRIPTS)/engine_cts_post.tcl
+	$(ENGINE_FLOW) do-4_1_cts do-4_cts
+
+# Engine routing, fill and stream
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb
+	$(ENGINE_FLOW) do-5_1_grt
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(ENGINE_RESULTS)/6_final.def: $(ENGINE_RESULTS)/5_route.odb
+	$(ENGINE_FLOW) do-finish
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.def
+	$(ENGINE_FLOW) do-gds
+
+cts-engine: $(ENGINE_RESULTS)/4_cts.odb
+grt-engine: $(ENGINE_RESULTS)/5_1_grt.odb
+route-engine: $(ENGINE_RESULTS)/6_final.gds
 
 # Engine reports, views and picture
 $(ENGINE_WORK)/reports/%/summary.txt: $(ENGINE_RESULTS)/%.odb $(FLOW_SCRIPTS)/report_place.tcl
@@ -54,9 +78,9 @@ place-engine: $(ENGINE_WORK)/reports/3_place/summary.txt $(ENGINE_WORK)/det_engi
 
 abstract-engine: $(ENGINE_ABSTRACT)/det_engine.lef
 
-$(ENGINE_ABSTRACT)/det_engine.lef: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_VIEW_SDC) $(FLOW_SCRIPTS)/write_abstract.tcl
+$(ENGINE_ABSTRACT)/det_engine.lef: $(ENGINE_RESULTS)/6_final.def $(ENGINE_VIEW_SDC) $(FLOW_SCRIPTS)/write_abstract.tcl
 	$(foreach corner,slow typ fast,$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
-	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=3_place \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=6_final \
 	  ABSTRACT_DIR=$(ENGINE_ABSTRACT) ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(ENGINE_VIEW_SDC) &&) true
 	test -s $@
 
@@ -112,3 +136,15 @@ define picture
 	test -s $(3)
 endef
 PICTURE_EXE ?= openroad
+
+# Routed layout reports
+$(ENGINE_WORK)/reports/final/summary.txt: $(ENGINE_RESULTS)/6_final.def $(FLOW_SCRIPTS)/report_final.tcl
+	$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final \
+	  FINAL_REPORT_DIR=$(ENGINE_WORK)/reports/final
+
+$(TOP_WORK)/reports/final/summary.txt: $(TOP_RESULTS)/6_final.def $(FLOW_SCRIPTS)/report_final.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final \
+	  FINAL_REPORT_DIR=$(TOP_WORK)/reports/final
+
+report-engine: $(ENGINE_WORK)/reports/final/summary.txt
+report-top: $(TOP_WORK)/reports/final/summary.txt

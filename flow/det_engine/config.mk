@@ -43,3 +43,28 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PLACE_DENSITY = 0.62
 export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
+
+# Scan chains, stitched after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_LEVEL = engine
+export SCAN_CHAINS = 4
+export SCAN_COLUMN_WIDTH = 10
+export SCAN_CHAIN_FILE = $(ENGINE_WORK)/chains.json
+
+# Clock tree
+# Repair waits for the hook, which reads the constraints again once the tree stands.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_post.tcl
+export CLOCK_TREE_SDC = $(ENGINE_SDC)
+export SKIP_CTS_REPAIR_TIMING = 1
+# SLVT buffers keep the insertion inside the engine's 260 ps share (RVT took 290 ps).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
+
+# Timing repair
+# Setup keeps 60 ps for the kit update. Hold keeps 10 ps for the engine's paths as seen from the top.
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN = 10
+
+# Fill and stream
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -44,7 +44,9 @@ foreach inst $banks {
 }
 
 # Stack the metric banks on the east edge from the north
-# R0 leaves their pins on the west side, facing the LLR unit.
+# R0 leaves their pins on the west side, facing the LLR unit. A gap of one keep-out between them gives the
+# router room at their facing pins, where abutted banks left a spacing fault on M4.
+set gap $::env(MACRO_ROWS_HALO_Y)
 set metric_banks [macros_of $block fakeram7_64x256]
 if {[llength $metric_banks] != 2} {
   error "expected 2 fakeram7_64x256 instances, found [llength $metric_banks]"
@@ -53,6 +55,7 @@ set y $top
 foreach inst $metric_banks {
   set y [expr {$y - [height_of $inst]}]
   place_macro -macro_name [$inst getName] -location [list [expr {$core_right - [width_of $inst]}] $y] -orientation R0
+  set y [expr {$y - $gap}]
 }
 
 foreach inst [concat $banks $metric_banks] {

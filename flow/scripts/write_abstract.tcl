@@ -15,8 +15,16 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 # A driving cell on clk would be counted into every arc of the view.
 read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+
+# Time a routed engine on its extracted wires and its own tree
+# The views then carry the tree's insertion, which the top's tree is balanced against.
+if {$::env(ABSTRACT_SOURCE) == "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+} else {
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+}
 
 set out $::env(ABSTRACT_DIR)
 file mkdir $out

@@ -1,0 +1,148 @@
+# Own sign-off checks
+
+CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef KIT_DIR
+include $(CHECKS_ROOT)/flow/common.mk
+endif
+ifndef LAYOUT_EXE
+include $(CHECKS_ROOT)/tools/tools.mk
+endif
+include $(CHECKS_ROOT)/tools/check_tools.mk
+
+PYTHON ?= python3
+CHECKS_BUILD ?= $(CHECKS_ROOT)/build/checks
+CHECK_THREADS ?= 4
+CHECK_SCRIPTS := $(CHECKS_ROOT)/scripts
+CHECK_CASES := $(CHECKS_ROOT)/tests/cases
+
+# Limits of the specification that sign-off does not judge
+CLOCK_INSERTION_PS := 595
+CLOCK_SKEW_PS := 100
+SLVT_PERCENT := 25
+IR_DROP_PERCENT := 3
+CORE_RESET_CYCLES := 32
+PORT_RESET_CYCLES := 4
+
+# Routed levels and their sign-off runs
+CHECK_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
+CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+CHECK_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+CHECK_ENGINE_CHAINS ?= $(ENGINE_WORK)/chains.json
+CHECK_TOP_CHAINS ?= $(TOP_WORK)/chains.json
+SIGNOFF_BUILD ?= $(CHECKS_ROOT)/build/signoff
+CHECK_ENGINE_REPORT ?= $(SIGNOFF_BUILD)/det_engine/report.json
+CHECK_TOP_REPORT ?= $(SIGNOFF_BUILD)/trellis_det/report.json
+CHECK_ENGINE_SPEF = $(SIGNOFF_BUILD)/det_engine/parasitics/$(1).spef
+CHECK_TOP_SPEF = $(SIGNOFF_BUILD)/trellis_det/parasitics/$(1).spef
+FLAT_TIMING_FLAGS ?=
+
+# Netlists that the bad cases are made from; placement always leaves them
+CHECK_CASE_ENGINE_NETLIST ?= $(ENGINE_WORK)/reports/3_place/det_engine.v
+CHECK_CASE_TOP_NETLIST ?= $(TOP_WORK)/reports/3_place/trellis_det.v
+
+# Simulation inputs
+CHECK_MODELS := --cells $(KIT_DIR)/verilog/stdcell \
+  --model $(CHECKS_ROOT)/rtl/models/fakeram_256x128.sv --model $(CHECKS_ROOT)/rtl/models/fakeram7_64x256.sv
+ENGINE_CONTROL := --output '*_valid' --output '*_first' --output 'sts_*' --output '*_strobe'
+TOP_CONTROL := --output '*_ready' --output '*_valid' --output '*_first' --output reg_slverr
+
+.PHONY: own-checks check-scan-shift check-scan-shift-engine check-scan-shift-top check-xcheck check-xcheck-engine \
+  check-xcheck-top check-flat-timing check-clock-tree check-summed-ir check-outline test-own-checks
+
+own-checks: check-scan-shift check-xcheck check-flat-timing check-clock-tree check-summed-ir check-outline
+
+# Scan shift through every chain
+check-scan-shift: check-scan-shift-engine check-scan-shift-top
+
+check-scan-shift-engine:
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CHECK_ENGINE_NETLIST) --top det_engine --chains 4 --clock clk \
+	  --chain-file $(CHECK_ENGINE_CHAINS) $(CHECK_MODELS) --work $(CHECKS_BUILD)/scan_shift/det_engine --simulator "$(GATE_SIM)"
+
+check-scan-shift-top:
+	$(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CHECK_TOP_NETLIST) --top trellis_det \
+	  --block det_engine=$(CHECK_ENGINE_NETLIST) --chains 9 --block-chains 4 --clock clk --clock reg_clk \
+	  --chain-file $(CHECK_TOP_CHAINS) $(CHECK_MODELS) --work $(CHECKS_BUILD)/scan_shift/trellis_det --simulator "$(GATE_SIM)"
+
+# Control outputs known after reset
+check-xcheck: check-xcheck-engine check-xcheck-top
+
+check-xcheck-engine:
+	$(PYTHON) $(CHECK_SCRIPTS)/xcheck.py --netlist $(CHECK_ENGINE_NETLIST) --top det_engine --clock clk=1.176 \
+	  --reset rst_n=$(CORE_RESET_CYCLES):clk $(ENGINE_CONTROL) \
+	  $(CHECK_MODELS) --work $(CHECKS_BUILD)/xcheck/det_engine --simulator "$(GATE_SIM)"
+
+check-xcheck-top:
+	$(PYTHON) $(CHECK_SCRIPTS)/xcheck.py --netlist $(CHECK_TOP_NETLIST) --top trellis_det --block det_engine=$(CHECK_ENGINE_NETLIST) \
+	  --clock clk=1.176 --clock reg_clk=5.0 --reset rst_n=$(CORE_RESET_CYCLES):clk --reset reg_rst_n=$(PORT_RESET_CYCLES):reg_clk \
+	  $(TOP_CONTROL) $(CHECK_MODELS) --work $(CHECKS_BUILD)/xcheck/trellis_det --simulator "$(GATE_SIM)"
+
+# Flat timing at the slow and fast corners
+# $(1) top netlist, $(2) engine netlist, $(3) extra flags, $(4) build folder
+define flat_timing
+	$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --top trellis_det --top-netlist $(1) --block det_engine=$(2) \
+	  --corner SS --corner FF --liberty "SS=$(call cell_libs,SS) $(SRAM_LIBS)" --liberty "FF=$(call cell_libs,FF) $(SRAM_LIBS)" \
+	  --sdc $(TOP_SDC) --top-spef SS=$(call CHECK_TOP_SPEF,SS) --top-spef FF=$(call CHECK_TOP_SPEF,FF) \
+	  --block-spef SS=$(call CHECK_ENGINE_SPEF,SS) --block-spef FF=$(call CHECK_ENGINE_SPEF,FF) $(3) \
+	  --timer "$(FLAT_TIMER)" --threads $(CHECK_THREADS) --work $(4)
+endef
+
+check-flat-timing:
+	$(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_TIMING_FLAGS),$(CHECKS_BUILD)/flat_timing)
+
+# Clock tree and threshold flavours
+# The arrivals come from the last flat timing session, so run check-flat-timing first.
+check-clock-tree:
+	$(PYTHON) $(CHECK_SCRIPTS)/clock_tree.py --figures $(CHECKS_BUILD)/flat_timing/figures_SS.txt --corner SS \
+	  --clock clk --clock reg_clk --max-insertion-ps $(CLOCK_INSERTION_PS) --max-skew-ps $(CLOCK_SKEW_PS) \
+	  --top trellis_det --top-netlist $(CHECK_TOP_NETLIST) --block det_engine=$(CHECK_ENGINE_NETLIST) \
+	  --max-slvt-percent $(SLVT_PERCENT)
+
+# Static IR drop of both levels together
+check-summed-ir:
+	$(PYTHON) $(CHECK_SCRIPTS)/summed_ir.py --engine-report $(CHECK_ENGINE_REPORT) --top-report $(CHECK_TOP_REPORT) \
+	  --max-percent $(IR_DROP_PERCENT)
+
+# Top outline, channels, pin sides and layers of the routed top
+check-outline:
+	$(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py --level trellis_det --def $(CHECK_TOP_DEF) --lef $(ENGINE_ABSTRACT)/det_engine.lef
+
+# Each check against its bad inputs
+CASE_WORK := $(CHECKS_BUILD)/cases
+EXPECT = $(PYTHON) $(CHECK_SCRIPTS)/expect_failures.py
+
+test-own-checks:
+	@mkdir -p $(CASE_WORK)
+	@echo "cases: scan shift"
+	$(PYTHON) $(CHECK_CASES)/scan_shift/stitch.py --netlist $(CHECK_CASE_ENGINE_NETLIST) --top det_engine --chains 4 \
+	  $(CHECK_MODELS) --out $(CASE_WORK)/engine_stitched.v
+	$(PYTHON) $(CHECK_CASES)/scan_shift/break_chain.py --netlist $(CASE_WORK)/engine_stitched.v --out $(CASE_WORK)/engine_broken.v
+	$(EXPECT) --name scan_shift/stitched --expect $(CHECK_CASES)/scan_shift/stitched/expect -- \
+	  $(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CASE_WORK)/engine_stitched.v --top det_engine --chains 4 --clock clk \
+	  $(CHECK_MODELS) --work $(CASE_WORK)/scan_stitched --simulator "$(GATE_SIM)"
+	$(EXPECT) --name scan_shift/broken_chain --expect $(CHECK_CASES)/scan_shift/broken_chain/expect -- \
+	  $(PYTHON) $(CHECK_SCRIPTS)/scan_shift.py --netlist $(CASE_WORK)/engine_broken.v --top det_engine --chains 4 --clock clk \
+	  $(CHECK_MODELS) --work $(CASE_WORK)/scan_broken --simulator "$(GATE_SIM)"
+	@echo "cases: unknown control outputs"
+	$(EXPECT) --name xcheck/clean --expect $(CHECK_CASES)/xcheck/clean/expect -- \
+	  $(PYTHON) $(CHECK_SCRIPTS)/xcheck.py --netlist $(CHECK_CASE_ENGINE_NETLIST) --top det_engine --clock clk=1.176 \
+	  --reset rst_n=$(CORE_RESET_CYCLES):clk $(ENGINE_CONTROL) $(CHECK_MODELS) --work $(CASE_WORK)/xcheck_clean --simulator "$(GATE_SIM)"
+	$(PYTHON) $(CHECK_CASES)/xcheck/drop_reset.py --netlist $(CHECK_CASE_ENGINE_NETLIST) --top det_engine --port sts_busy \
+	  $(CHECK_MODELS) --out $(CASE_WORK)/engine_no_reset.v
+	$(EXPECT) --name xcheck/no_reset --expect $(CHECK_CASES)/xcheck/no_reset/expect -- \
+	  $(PYTHON) $(CHECK_SCRIPTS)/xcheck.py --netlist $(CASE_WORK)/engine_no_reset.v --top det_engine --clock clk=1.176 \
+	  --reset rst_n=$(CORE_RESET_CYCLES):clk $(ENGINE_CONTROL) $(CHECK_MODELS) --work $(CASE_WORK)/xcheck_no_reset --simulator "$(GATE_SIM)"
+	@echo "cases: flat timing, on the placed levels without wires or tree"
+	$(EXPECT) --name flat_timing/short_period --expect $(CHECK_CASES)/flat_timing/short_period/expect -- \
+	  $(call flat_timing,$(CHECK_CASE_TOP_NETLIST),$(CHECK_CASE_ENGINE_NETLIST),--no-parasitics --ideal-clocks \
+	  --sdc $(CHECK_CASES)/flat_timing/short_period/clock_period.sdc,$(CASE_WORK)/flat_short_period)
+	@echo "cases: clock tree"
+	$(foreach case,within late_insertion wide_skew cut_short,$(EXPECT) --name clock_tree/$(case) \
+	  --expect $(CHECK_CASES)/clock_tree/$(case)/expect -- $(PYTHON) $(CHECK_SCRIPTS)/clock_tree.py \
+	  --figures $(CHECK_CASES)/clock_tree/$(case)/figures_SS.txt --corner SS --clock clk --clock reg_clk \
+	  --max-insertion-ps $(CLOCK_INSERTION_PS) --max-skew-ps $(CLOCK_SKEW_PS) --top trellis_det \
+	  --top-netlist $(CHECK_CASE_TOP_NETLIST) --block det_engine=$(CHECK_CASE_ENGINE_NETLIST) --max-slvt-percent $(SLVT_PERCENT) &&) true
+	@echo "cases: summed IR drop"
+	$(foreach case,over_limit missing_rail within,$(EXPECT) --name summed_ir/$(case) \
+	  --expect $(CHECK_CASES)/summed_ir/$(case)/expect -- $(PYTHON) $(CHECK_SCRIPTS)/summed_ir.py \
+	  --engine-report $(CHECK_CASES)/summed_ir/$(case)/engine_report.json \
+	  --top-report $(CHECK_CASES)/summed_ir/$(case)/top_report.json --max-percent $(IR_DROP_PERCENT) &&) true

@@ -34,6 +34,7 @@ CHECK_ENGINE_REPORT ?= $(SIGNOFF_BUILD)/det_engine/report.json
 CHECK_TOP_REPORT ?= $(SIGNOFF_BUILD)/trellis_det/report.json
 CHECK_ENGINE_SPEF = $(SIGNOFF_BUILD)/det_engine/parasitics/$(1).spef
 CHECK_TOP_SPEF = $(SIGNOFF_BUILD)/trellis_det/parasitics/$(1).spef
+# Extra flags of the flat timing run, such as --ideal-clocks before the tree
 FLAT_TIMING_FLAGS ?=
 
 # Netlists that the bad cases are made from; placement always leaves them
@@ -81,13 +82,13 @@ check-xcheck-top:
 define flat_timing
 	$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --top trellis_det --top-netlist $(1) --block det_engine=$(2) \
 	  --corner SS --corner FF --liberty "SS=$(call cell_libs,SS) $(SRAM_LIBS)" --liberty "FF=$(call cell_libs,FF) $(SRAM_LIBS)" \
-	  --sdc $(TOP_SDC) --top-spef SS=$(call CHECK_TOP_SPEF,SS) --top-spef FF=$(call CHECK_TOP_SPEF,FF) \
-	  --block-spef SS=$(call CHECK_ENGINE_SPEF,SS) --block-spef FF=$(call CHECK_ENGINE_SPEF,FF) $(3) \
-	  --timer "$(FLAT_TIMER)" --threads $(CHECK_THREADS) --work $(4)
+	  --sdc $(TOP_SDC) $(3) --timer "$(FLAT_TIMER)" --threads $(CHECK_THREADS) --work $(4)
 endef
+FLAT_PARASITICS = --top-spef SS=$(call CHECK_TOP_SPEF,SS) --top-spef FF=$(call CHECK_TOP_SPEF,FF) \
+  --block-spef SS=$(call CHECK_ENGINE_SPEF,SS) --block-spef FF=$(call CHECK_ENGINE_SPEF,FF)
 
 check-flat-timing:
-	$(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_TIMING_FLAGS),$(CHECKS_BUILD)/flat_timing)
+	$(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_PARASITICS) $(FLAT_TIMING_FLAGS),$(CHECKS_BUILD)/flat_timing)
 
 # Clock tree and threshold flavours
 # The arrivals come from the last flat timing session, so run check-flat-timing first.
@@ -133,7 +134,7 @@ test-own-checks:
 	  --reset rst_n=$(CORE_RESET_CYCLES):clk $(ENGINE_CONTROL) $(CHECK_MODELS) --work $(CASE_WORK)/xcheck_no_reset --simulator "$(GATE_SIM)"
 	@echo "cases: flat timing, on the placed levels without wires or tree"
 	$(EXPECT) --name flat_timing/short_period --expect $(CHECK_CASES)/flat_timing/short_period/expect -- \
-	  $(call flat_timing,$(CHECK_CASE_TOP_NETLIST),$(CHECK_CASE_ENGINE_NETLIST),--no-parasitics --ideal-clocks \
+	  $(call flat_timing,$(CHECK_CASE_TOP_NETLIST),$(CHECK_CASE_ENGINE_NETLIST),--ideal-clocks \
 	  --sdc $(CHECK_CASES)/flat_timing/short_period/clock_period.sdc,$(CASE_WORK)/flat_short_period)
 	@echo "cases: clock tree"
 	$(foreach case,within late_insertion wide_skew cut_short,$(EXPECT) --name clock_tree/$(case) \

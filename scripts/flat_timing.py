@@ -79,9 +79,8 @@ def main():
     parser.add_argument("--corner", action="append", required=True, help="corner to time; may repeat")
     parser.add_argument("--liberty", action="append", required=True, help="CORNER=FILES, the cell and macro views of a corner")
     parser.add_argument("--sdc", action="append", required=True, help="the top's constraints; later files may add to them")
-    parser.add_argument("--top-spef", action="append", default=[], help="CORNER=SPEF of the top")
-    parser.add_argument("--block-spef", action="append", default=[], help="CORNER=SPEF of the block, read for every copy")
-    parser.add_argument("--no-parasitics", action="store_true", help="time without wires; the figures are then estimates and the check fails")
+    parser.add_argument("--top-spef", action="append", default=[], help="CORNER=SPEF of the top; without it the check fails")
+    parser.add_argument("--block-spef", action="append", default=[], help="CORNER=SPEF of the block, read for every copy; without it the check fails")
     parser.add_argument("--ideal-clocks", action="store_true", help="time before the clock tree; the check then fails")
     parser.add_argument("--timer", required=True, help="timer command; {script} is filled in")
     parser.add_argument("--threads", type=int, default=4)
@@ -96,6 +95,7 @@ def main():
         netlists = [need_file(block_netlist, "block netlist"), need_file(args.top_netlist, "top netlist")]
         sdc = [need_file(path, "constraints") for path in args.sdc]
         liberty = by_corner(args.liberty, "--liberty")
+        unread = []
         top_spef = by_corner(args.top_spef, "--top-spef")
         block_spef = by_corner(args.block_spef, "--block-spef")
 
@@ -103,12 +103,8 @@ def main():
             if corner not in liberty:
                 raise FigureError(f"no views for corner {corner}")
             libraries = [need_file(path, "view") for path in liberty[corner].split()]
-            if args.no_parasitics:
-                spef = ("", "")
-            else:
-                if corner not in top_spef or corner not in block_spef:
-                    raise FigureError(f"no parasitics for corner {corner}; give --top-spef and --block-spef, or --no-parasitics")
-                spef = (need_file(top_spef[corner], "parasitics"), need_file(block_spef[corner], "parasitics"))
+            spef = tuple(need_file(given[corner], "parasitics") if corner in given else "" for given in (top_spef, block_spef))
+            unread += [f"{level} at {corner}" for level, path in zip((args.top, block), spef) if not path]
 
             # Run one session for the corner
             settings = os.path.join(args.work, f"settings_{corner}.tcl")
@@ -154,9 +150,8 @@ def main():
                     report.item(name, slack >= 0, f"{slack:.1f} ps from {start} to {end}")
         report.item("clocks", not args.ideal_clocks, "propagated through the tree" if not args.ideal_clocks
                     else "ideal, so the figures above leave out the clock tree")
-        report.item("parasitics", not args.no_parasitics,
-                    "both levels read with their extracted parasitics" if not args.no_parasitics
-                    else "none read, so the figures above are estimates without wires")
+        report.item("parasitics", not unread, "both levels read with their extracted parasitics" if not unread
+                    else f"none read for {', '.join(unread)}, so the figures above are estimates without those wires")
     except (FigureError, OSError, ValueError) as error:
         report.item("run", False, f"cannot judge the input: {error}")
     return report.finish()

@@ -123,7 +123,11 @@ foreach clock [all_clocks] {
     continue
   }
   puts $figures "clock $name sinks $sinks macros $macros earliest [format %.1f [lindex $earliest 0]] [lindex $earliest 1] latest [format %.1f [lindex $latest 0]] [lindex $latest 1]"
-  puts "flat: $corner clock $name reaches $sinks sinks ($macros macros) from [format %.1f [lindex $earliest 0]] to [format %.1f [lindex $latest 0]] ps"
+  if {$flat(ideal)} {
+    puts "flat: $corner clock $name is ideal, so its arrivals at $sinks sinks mean nothing"
+  } else {
+    puts "flat: $corner clock $name reaches $sinks sinks ($macros macros) from [format %.1f [lindex $earliest 0]] to [format %.1f [lindex $latest 0]] ps"
+  }
 }
 puts $figures "end"
 close $figures

@@ -38,7 +38,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/engine"
+      "tests/cases/engine",
+      "tests/cases/engine_probes"
     ],
     "plusargs": [
       "+test=workload +case=nominal",
@@ -50,7 +51,8 @@
       "+test=sweep +case=nominal",
       "+test=apriori +case=nominal +seed=2",
       "+test=reuse +seed=4",
-      "+test=reset +case=nominal"
+      "+test=reset +case=nominal",
+      "+test=boundary +leftover=4"
     ],
     "timescale": "1ns/1ps"
   },

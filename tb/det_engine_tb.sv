@@ -20,6 +20,8 @@ module det_engine_tb;
   localparam int PASS_LIMIT = 4800;
   localparam int MAX_ERRORS = 20;
   localparam int PASS_TIMEOUT = 40000;
+  localparam int LEFTOVER_LIMIT = 4;
+  localparam int LEFTOVER_IDLE = 40;
 
   localparam int RUN_OFF = 0;
   localparam int RUN_ON = 1;
@@ -148,6 +150,7 @@ module det_engine_tb;
   endfunction
 
   // case vectors
+  string case_folder;
   string case_name [SLOTS];
   logic [29:0] case_taps [SLOTS];
   logic [2:0] case_shift [SLOTS];
@@ -199,7 +202,7 @@ module det_engine_tb;
     string folder;
     int passes;
 
-    folder = {"tests/cases/engine/", name, "/"};
+    folder = {case_folder, name, "/"};
     case_name[slot] = name;
 
     read_hex({folder, "params.hex"}, 32);
@@ -256,6 +259,8 @@ module det_engine_tb;
   int sample_slot;
   bit sample_gaps;
   int sample_junk;
+  int leftover_beats;
+  int leftover_requests;
   int apr_requests;
   int apr_slot;
   int apr_pass;
@@ -279,6 +284,10 @@ module det_engine_tb;
   int sample_gap_left;
   int sample_fills;
   int sample_last_beat;
+  int leftover_served;
+  int leftover_left;
+  bit leftover_first;
+  int leftover_sent;
   int apr_served;
   bit apr_active;
   int apr_position;
@@ -441,6 +450,11 @@ module det_engine_tb;
       sample_junk_first = 1;
       sample_gap_left = 0;
     end
+    if (leftover_requests != leftover_served) begin
+      leftover_served = leftover_requests;
+      leftover_left = leftover_beats;
+      leftover_first = 1;
+    end
     smp_valid <= 0;
     smp_first <= 0;
     smp_data <= 24'(noise());
@@ -467,6 +481,13 @@ module det_engine_tb;
         if (sample_gaps && draw(STREAM_SAMPLES, 4) == 0)
           sample_gap_left = 1 + draw(STREAM_SAMPLES, 5);
       end
+    end else if (leftover_left > 0) begin
+      smp_valid <= 1;
+      smp_first <= leftover_first;
+      leftover_first = 0;
+      leftover_left--;
+      if (leftover_left == 0)
+        leftover_sent <= leftover_sent + 1;
     end
 
     // a priori values
@@ -801,6 +822,22 @@ module det_engine_tb;
     end
   endtask
 
+  // A partial word is dropped, so the bank keeps the whole segment written before these beats.
+  task automatic send_leftover();
+    int deadline;
+    deadline = cycle + PASS_TIMEOUT;
+    leftover_requests = leftover_requests + 1;
+    while (leftover_sent != leftover_requests) begin
+      if (cycle > deadline) begin
+        fail("leftover beats not sent");
+        finish_bench();
+      end
+      tick();
+    end
+    tick(LEFTOVER_IDLE);
+    $display("sent %0d beats of an unfinished segment by cycle %0d", leftover_beats, cycle);
+  endtask
+
   task automatic stream_apriori(input int slot, input int pass, input bit bursty, input int junk);
     apr_slot = slot;
     apr_pass = pass;
@@ -849,6 +886,8 @@ module det_engine_tb;
     for (int pass = 0; pass < case_passes[slot]; pass++) begin
       if (pass == 0) begin
         wait_bank_written();
+        if (leftover_beats > 0)
+          send_leftover();
       end else begin
         wait_pass_done();
         stream_apriori(slot, pass, bursty, pass == junk_pass ? 50 : 0);
@@ -925,6 +964,8 @@ module det_engine_tb;
     sample_slot = 0;
     sample_gaps = 0;
     sample_junk = 0;
+    leftover_beats = 0;
+    leftover_requests = 0;
     apr_requests = 0;
     apr_slot = 0;
     apr_pass = 1;
@@ -947,6 +988,10 @@ module det_engine_tb;
     sample_gap_left = 0;
     sample_fills = 0;
     sample_last_beat = 0;
+    leftover_served = 0;
+    leftover_left = 0;
+    leftover_first = 0;
+    leftover_sent = 0;
     apr_served = 0;
     apr_active = 0;
     apr_position = 0;
@@ -998,6 +1043,7 @@ module det_engine_tb;
     outputs_seen = 0;
     fwd_out_last = '0;
     bwd_out_last = '0;
+    case_folder = "tests/cases/engine/";
     for (int slot = 0; slot < SLOTS; slot++) begin
       case_name[slot] = "";
       case_passes[slot] = 0;
@@ -1010,15 +1056,23 @@ module det_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("case=%s", case_choice));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("leftover=%d", leftover_beats));
     for (int stream = 0; stream < STREAMS; stream++)
       random_state[stream] = random_state[stream] ^ (32'(seed) * 32'h27d4eb2f) | 32'h1;
     $display("test %s, case %s, seed %0d, clock %0.3f ns", test_name, case_choice, seed, period_ns);
+    if (leftover_beats < 0 || leftover_beats > LEFTOVER_LIMIT)
+      fail($sformatf("a leftover of %0d beats would complete a word", leftover_beats));
 
     // vectors
     if (test_name == "reuse") begin
       load_case(0, "nominal");
       load_case(1, "extremes");
       load_case(2, "first");
+    end else if (test_name == "boundary") begin
+      case_folder = "tests/cases/engine_probes/";
+      load_case(0, "boundary_1");
+      load_case(1, "boundary_2");
+      load_case(2, "boundary_3");
     end else if (test_name == "reset") begin
       load_case(0, case_choice);
       load_case(1, "first");
@@ -1069,6 +1123,14 @@ module det_engine_tb;
       "reuse": begin
         run_mode = RUN_ON;
         fill_bank(0, 1, 37);
+        run_sector(0, 1, 0, -1, 8, 1);
+        run_sector(1, 0, 0, -1, 8, 2);
+        run_sector(2, 1, 0, -1, 8, -1);
+      end
+
+      "boundary": begin
+        run_mode = RUN_ON;
+        fill_bank(0, 1, 0);
         run_sector(0, 1, 0, -1, 8, 1);
         run_sector(1, 0, 0, -1, 8, 2);
         run_sector(2, 1, 0, -1, 8, -1);

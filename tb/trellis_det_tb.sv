@@ -18,6 +18,10 @@ module trellis_det_tb;
   // The link may open while the pass's last beats are still in the output FIFO and the registers around it.
   localparam int OPEN_SLACK = 40;
 
+  // A beat that waits for the link must be taken within this many cycles of the answered pass's last extrinsic
+  // beat. The done flags and the last values pass through a similar number of registers, so a few cycles suffice.
+  localparam int OPEN_LIMIT = 16;
+
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_TAPS = 10'h004;
   localparam logic [9:0] ADDR_SCALE = 10'h008;
@@ -606,6 +610,9 @@ module trellis_det_tb;
 
   task automatic apr_beat(input logic [47:0] data, input logic first, input logic stop, input int f,
                           input int answered, output bit taken);
+    longint offered;
+    longint pass_end;
+    offered = cycle;
     apr_data = data;
     apr_first = first;
     apr_stop = stop;
@@ -629,6 +636,16 @@ module trellis_det_tb;
     if (taken && pass_beats_seen[plan_index(f, answered)] < PASS_BEATS - OPEN_SLACK)
       fail($sformatf("a priori beat taken for sector %0d after only %0d beats of pass %0d", feed_sector[f],
                      pass_beats_seen[plan_index(f, answered)], answered));
+
+    // It opens promptly when that pass is done
+    pass_end = pass_end_cycle[plan_index(f, answered)];
+    if (taken && pass_end >= 0 && offered <= pass_end) begin
+      $display("[%0d] sector %0d: a priori link opened %0d cycles after the last beat of pass %0d", cycle,
+               feed_sector[f], apr_take_cycle - pass_end, answered);
+      if (apr_take_cycle > pass_end + OPEN_LIMIT)
+        fail($sformatf("a priori beat for sector %0d taken %0d cycles after the last beat of pass %0d, limit %0d",
+                       feed_sector[f], apr_take_cycle - pass_end, answered, OPEN_LIMIT));
+    end
   endtask
 
   task automatic apr_gap();

@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include eco/kit_update/kit_update.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4

@@ -13,7 +13,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-engine place-engine cts-engine grt-engine route-engine report-engine abstract-engine synth-top place-top \
-  report-top flow-ci
+  cts-top grt-top route-top report-top bump-sources flow-ci
 
 # Engine synthesis
 synth-engine: $(ENGINE_NETLIST)
@@ -112,11 +112,33 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_1_floorplan.odb $(FLOW_SCRIPTS)
   $(FLOW_SCRIPTS)/top_pdn.tcl
 	$(TOP_FLOW) $@ $(TOP_RESULTS)/2_floorplan.sdc
 
-$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/wire_rc.tcl
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/wire_rc.tcl \
+  $(FLOW_SCRIPTS)/scan_stitch.tcl $(ENGINE_WORK)/chains.json
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Top clock tree
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/top_cts_pre.tcl $(FLOW_SCRIPTS)/top_cts_post.tcl
+	$(TOP_FLOW) do-4_1_cts do-4_cts
+
+# Top routing, fill and stream
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	$(TOP_FLOW) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
+	$(TOP_FLOW) do-finish
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.gds
+	$(TOP_FLOW) do-gds
+
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/6_final.gds
 
 $(TOP_WORK)/reports/%/summary.txt: $(TOP_RESULTS)/%.odb $(FLOW_SCRIPTS)/report_place.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_place.tcl RUN_LOG_NAME_STEM=report_$* \
@@ -148,3 +170,9 @@ $(TOP_WORK)/reports/final/summary.txt: $(TOP_RESULTS)/6_final.def $(FLOW_SCRIPTS
 
 report-engine: $(ENGINE_WORK)/reports/final/summary.txt
 report-top: $(TOP_WORK)/reports/final/summary.txt
+
+# Bump contacts of the top for the sign-off configuration
+bump-sources: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/bump_sources.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
+	  BUMP_DATABASE=$(TOP_RESULTS)/2_floorplan.odb BUMP_SOURCES=$(TOP_WORK)/bump_sources.toml
+	@echo "bump contacts: $(TOP_WORK)/bump_sources.toml, the [power] sources of signoff/trellis_det.toml"

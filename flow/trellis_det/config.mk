@@ -48,3 +48,44 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 # Placement
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
+
+# Scan chains, stitched after the first global placement
+# Chain e runs through a share of the top's flops and then through engine e's own chains.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_LEVEL = top
+export SCAN_COLUMN_WIDTH = 10
+export SCAN_CHAIN_FILE = $(TOP_WORK)/chains.json
+export SCAN_ENGINE_CHAINS = $(ENGINE_WORK)/chains.json
+
+# Clock tree
+# The trunk and the H-tree to the engines are placed by the hook, and the tree builder only adds the branch
+# to the top's own registers, which is then delayed to meet the engines' registers.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export CLOCK_TREE_SDC = $(TOP_SDC)
+export ENGINE_SLOW_VIEW = $(ENGINE_ABSTRACT)/det_engine_slow.lib
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
+export CLOCK_BALANCE_PS = 10
+export BALANCE_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export BALANCE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
+
+# Timing repair
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN = 10
+
+# Stream, with the routed engine merged in
+export ADDITIONAL_GDS = $(ENGINE_RESULTS)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram.*
+
+# Power feed for sign-off
+# Bumps on M9, one per rail every 50 um, staggered, each a 16 um pad contacted at five points along its strap.
+export BUMP_PITCH = 50
+export BUMP_PAD = 16
+export BUMP_CONTACTS = 5
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

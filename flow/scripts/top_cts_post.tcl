@@ -1,0 +1,119 @@
+# Top clock tree, after the build
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set middle [expr {[$die xMax] / 2.0 / $dbu}]
+set spine [expr {[$die yMax] / 2.0 / $dbu}]
+set ::clock_tree_built 1
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# Read the engine's own insertion from its slow view
+# The view gives the earliest and latest register of the engine, so the mean of both stands for its registers.
+set text [read [open $::env(ENGINE_SLOW_VIEW)]]
+set clock_pin [string first "pin(\"clk\")" $text]
+set next_pin [string first "pin(" $text [expr {$clock_pin + 1}]]
+set latencies {}
+foreach arc {min_clock_tree_path max_clock_tree_path} {
+  set at [string first $arc $text $clock_pin]
+  if {$clock_pin < 0 || $at < 0 || ($next_pin > 0 && $at > $next_pin) ||
+      ![regexp -start $at {values\("([0-9.]+)[,"]} $text -> latency]} {
+    error "no $arc on clk in $::env(ENGINE_SLOW_VIEW)"
+  }
+  lappend latencies $latency
+}
+set engine_latency [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
+puts [format "Clock tree: engine registers %.1f ps behind the engine pin" $engine_latency]
+
+# Even out the gated branches against the rest of the top's tree
+repair_clock_tree -max_skew 40 -no_timing
+report_clock_skew
+
+proc clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "no clock arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival over every fourth pin, which is close enough to steer by
+proc mean_arrival {names} {
+  set total 0.0
+  set count 0
+  for {set index 0} {$index < [llength $names]} {incr index 4} {
+    set total [expr {$total + [clock_arrival [get_pins [lindex $names $index]]]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Delay the earlier branches until every register group meets the latest
+# Each round puts delay cells at the head of a branch that lags: ahead of both halves of the H-tree for the
+# engines, ahead of the core buffer for the top's ungated registers, ahead of the gates' buffer for the rest.
+set heads [dict create engines clk_half* core clk_core* gated clk_gates*]
+set engine_pins [lmap pin [get_pins u_engine*/clk] {get_full_name $pin}]
+set step_cell $::env(CLOCK_DELAY_CELL)
+set delay_cells {}
+
+# Judge the branches on globally routed wires
+# The placement estimate prices the long H-tree nets on M5 and made them 90 ps slower than routed.
+set_routing_layers -signal $::env(BALANCE_SIGNAL_LAYERS) -clock $::env(BALANCE_CLOCK_LAYERS)
+for {set round 0} {$round < 40} {incr round} {
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  set arrivals [dict create engines [expr {[mean_arrival $engine_pins] + $engine_latency}] \
+    core [mean_arrival [dict get $::clock_branches core]] gated [mean_arrival [dict get $::clock_branches gated]]]
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts [format "Clock tree: registers of the engines at %.1f ps, of the core at %.1f ps, behind gates at %.1f ps" \
+    [dict get $arrivals engines] [dict get $arrivals core] [dict get $arrivals gated]]
+  set moved 0
+  dict for {branch arrival} $arrivals {
+    set gap [expr {$latest - $arrival}]
+    if {$gap <= $::env(CLOCK_BALANCE_PS)} {
+      continue
+    }
+    set cells [get_cells [dict get $heads $branch] -filter "ref_name != $step_cell"]
+    unset_dont_touch $cells
+    for {set count 0} {$count < max(1, int($gap / 50))} {incr count} {
+      set buffer [insert_buffer -buffer_cell $step_cell -load_pins [get_pins -of_objects $cells -filter "direction == input"] \
+        -location [list $middle $spine] -buffer_name clk_delay -net_name clk_delay]
+      lappend delay_cells [get_full_name [get_cells [expr {[catch {$buffer getName} text] ? [get_full_name $buffer] : $text}]]]
+    }
+    set_dont_touch $cells
+    set moved 1
+  }
+  if {!$moved} {
+    break
+  }
+}
+if {[llength $delay_cells]} {
+  set_dont_touch [get_cells $delay_cells]
+}
+
+# Hold the spine net and the delay chains too, so that no later repair buffers the H-tree on one side only
+foreach cell [concat $delay_cells [get_full_name [get_cells clk_spine*]]] {
+  set_dont_touch [get_nets -of_objects [get_pins $cell/Y]]
+}
+puts "Clock tree: [llength $delay_cells] delay cells added"
+detailed_placement
+
+# Time against the tree
+# The port budgets count from the mean clock arrival at the registers, so the constraints are read again.
+source $::env(CLOCK_TREE_SDC)
+set_propagated_clock [all_clocks]
+
+# Leave scan_en free while repairing
+# The scan inputs are then timed too, and the shift paths get their hold repair.
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+report_clock_skew
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min

@@ -73,7 +73,8 @@
       "+test=resets +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=markers +seed=8",
-      "+test=markers +seed=9 +case=short"
+      "+test=markers +seed=9 +case=short",
+      "+test=full_start +case=short +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

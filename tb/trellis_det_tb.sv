@@ -22,6 +22,10 @@ module trellis_det_tb;
   // beat. The done flags and the last values pass through a similar number of registers, so a few cycles suffice.
   localparam int OPEN_LIMIT = 16;
 
+  // Holding ext_ready low with 14 beats of a pass left leaves 12 in the FIFO when the pass ends, above the 10 at
+  // which run stops. With more than 16 left the engines stall before the pass is done.
+  localparam int FULL_START_LEFT = 14;
+
   localparam logic [9:0] ADDR_ID = 10'h000;
   localparam logic [9:0] ADDR_TAPS = 10'h004;
   localparam logic [9:0] ADDR_SCALE = 10'h008;
@@ -639,8 +643,8 @@ module trellis_det_tb;
 
     // It opens promptly when that pass is done
     pass_end = pass_end_cycle[plan_index(f, answered)];
-    if (taken && pass_end >= 0 && offered <= pass_end) begin
-      $display("[%0d] sector %0d: a priori link opened %0d cycles after the last beat of pass %0d", cycle,
+    if (taken && pass_end >= 0 && offered < pass_end) begin
+      $display("[%0d] sector %0d: a priori beat taken %0d cycles after the last extrinsic beat of pass %0d", cycle,
                feed_sector[f], apr_take_cycle - pass_end, answered);
       if (apr_take_cycle > pass_end + OPEN_LIMIT)
         fail($sformatf("a priori beat for sector %0d taken %0d cycles after the last beat of pass %0d, limit %0d",
@@ -1047,6 +1051,32 @@ module trellis_det_tb;
     for (int s = 0; s < (run_sectors > 0 ? run_sectors : 2); s++) last_feed = queue_feed((s + seed / 2) % num_sectors);
     start_traffic(first_feed, last_feed);
     wait_traffic(last_feed);
+    reg_expect(ADDR_ERRORS, 32'h0, '1);
+  endtask
+
+  // Holds ext_ready low over a pass's last beats until the next pass has started, so that pass starts with a full
+  // extrinsic FIFO and must wait before its first run cycle
+  task automatic test_full_start();
+    int f;
+    longint deadline;
+    timing_checked = 1'b0;
+    power_up(40, 6);
+    f = queue_feed(0);
+    if (sector_passes[feed_sector[f]] < 2) fail("the case needs a sector with a second pass");
+    start_traffic(f, f);
+    wait_ext_beats(f, 0, PASS_BEATS - FULL_START_LEFT);
+    ext_hold = 1'b1;
+    $display("[%0d] ext_ready held low with %0d beats of pass 0 left", cycle,
+             PASS_BEATS - pass_beats_seen[plan_index(f, 0)]);
+
+    // Release it once the next pass has been given its first words
+    deadline = cycle + 20000;
+    while (word7_cycle[plan_index(f, 1)] < 0 && cycle < deadline && error_count < 50) clk_step();
+    if (word7_cycle[plan_index(f, 1)] < 0) fail("a priori word 7 of pass 1 not taken while ext_ready was low");
+    repeat (64) clk_step();
+    ext_hold = 1'b0;
+    $display("[%0d] ext_ready released", cycle);
+    wait_traffic(f);
     reg_expect(ADDR_ERRORS, 32'h0, '1);
   endtask
 
@@ -1561,6 +1591,7 @@ module trellis_det_tb;
       "reg_reset": test_reg_reset();
       "resets": test_resets();
       "markers": test_markers();
+      "full_start": test_full_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (plan_head < plan_count) fail($sformatf("%0d passes still expected at the end", plan_count - plan_head));

@@ -270,6 +270,123 @@ backward boundary is trained in every pass, the first included. Forward boundary
 pass of a sector, and both codeword ends use equal metrics in every pass. The metric exchange in the top holds one
 forward and one backward register for each of the seven inner boundaries, in the spine where the two neighbours meet.
 
+Engine ports
+------------
+
+Every engine port except the clock and scan is registered inside the engine next to its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - synchronous reset, active low, driven by a register of the top
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable and the clock gate's test enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - scan chains
+   * - ``smp_valid``
+     - in
+     - 1
+     - a sample beat for the next bank
+   * - ``smp_first``
+     - in
+     - 1
+     - the first beat of the segment (positions 0 to 3), which restarts the sample packer
+   * - ``smp_data``
+     - in
+     - 24
+     - four samples, lane k (bits 6k + 5 to 6k) is position 4b + k of segment beat b
+   * - ``apr_valid``
+     - in
+     - 1
+     - one a priori value
+   * - ``apr_first``
+     - in
+     - 1
+     - position 0 of a pass's a priori stream, which restarts the a priori packer
+   * - ``apr_data``
+     - in
+     - 6
+     - a priori value
+   * - ``ext_valid``
+     - out
+     - 1
+     - one extrinsic value, high for one cycle a value
+   * - ``ext_first``
+     - out
+     - 1
+     - position 0 of the pass
+   * - ``ext_data``
+     - out
+     - 6
+     - extrinsic value
+   * - ``bnd_fwd_in``
+     - in
+     - 160
+     - forward metrics at the segment's start, alpha_0
+   * - ``bnd_bwd_in``
+     - in
+     - 160
+     - backward metrics at the segment's end, beta_4608
+   * - ``bnd_fwd_out``, ``bnd_fwd_out_strobe``
+     - out
+     - 160, 1
+     - alpha_4608 of the segment, and its update strobe
+   * - ``bnd_bwd_out``, ``bnd_bwd_out_strobe``
+     - out
+     - 160, 1
+     - beta_0 of the segment, and its update strobe
+   * - ``ctl_start``
+     - in
+     - 1
+     - pass start
+   * - ``ctl_first_pass``
+     - in
+     - 1
+     - the pass is its sector's first, so the a priori term is zero
+   * - ``ctl_bank``
+     - in
+     - 1
+     - sample bank that the pass reads, the other bank taking writes
+   * - ``ctl_run``
+     - in
+     - 1
+     - run enable, common to all engines
+   * - ``cfg_taps``
+     - in
+     - 30
+     - h0 in bits 5 to 0 up to h4 in bits 29 to 24
+   * - ``cfg_shift``
+     - in
+     - 3
+     - channel-cost shift
+   * - ``sts_busy``
+     - out
+     - 1
+     - a pass is in progress
+   * - ``sts_done``
+     - out
+     - 1
+     - the last pass's last value has left, high until the next ctl_start
+
+``ctl_first_pass``, ``ctl_bank``, ``cfg_taps`` and ``cfg_shift`` are sampled with ``ctl_start`` and may change
+during the pass. ``bnd_fwd_in`` is used at the start of the pass and ``bnd_bwd_in`` at the end of step (71, 63), so
+each must be stable from its neighbour's strobe until then. After reset the sample bank that takes writes is bank 1.
+
 Flow control
 ------------
 

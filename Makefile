@@ -22,10 +22,12 @@ help:
 # Reference model and vectors
 model:
 	$(PYTHON) model/gen_vectors.py --out tests/cases
+	$(PYTHON) model/gen_boundary_case.py --out tests/cases/engine_probes
 	$(PYTHON) model/check_model.py
 
 model-check:
 	$(PYTHON) model/check_model.py
+	$(PYTHON) model/gen_boundary_case.py --out tests/cases/engine_probes --check
 
 # Function checks of both levels
 test-function:

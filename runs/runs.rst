@@ -78,3 +78,23 @@ the cause and the fix of each run that decided something.
      - not run
      - not run
      - 2,083 um\ :sup:`2` (11,243 cells) and 8 engines
+   * - kit update trial, updated rules only
+     - 387eebb
+     - det_engine, trellis_det
+     - routed, re-extracted
+     - +80.9 ps engine, +0.5 ps top, -7.5 ps flat
+     - not recorded
+     - +9.5 ps engine, +9.1 ps top (FF)
+     - none
+     - not run
+     - unchanged
+   * - kit update trial, rebuilt on the updated platform
+     - 387eebb
+     - det_engine, trellis_det
+     - routed
+     - +86.8 ps engine, +68.5 ps top, +72.1 ps flat
+     - not recorded
+     - +7.6 ps engine, +1.8 ps top (FF)
+     - none
+     - 0 routing markers
+     - 45,245 engine cells, 19,824 top cells

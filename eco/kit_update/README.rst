@@ -217,7 +217,6 @@ RVT FF library twice (``_211120`` is a link to ``_250407``).
 Limitations
 -----------
 
-The update has been applied to the installed kit and checked, and the copy has been used as
-``PLATFORM_DIR`` for a small routed block, whose extracted capacitance rose by exactly 10% with
-unchanged resistance. It has not yet been applied to a routed database of this design. The
-sign-off configuration above has only been read by ``signoff validate``, not run.
+The update has been applied to the installed kit and checked, and it has been tried on the first routed
+databases of both levels (the run record on the kit update trial). The sign-off configuration above has only been
+read by ``signoff validate``, not run.

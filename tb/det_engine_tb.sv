@@ -398,13 +398,10 @@ module det_engine_tb;
     ctl_bank <= starting ? start_bank : 1'(noise());
     cfg_taps <= starting ? case_taps[start_slot] : 30'(noise());
     cfg_shift <= starting ? case_shift[start_slot] : 3'(noise());
+    ctl_first_pass <= starting ? pass_first : 1'(noise());
 
-    // hold the first-pass flag and boundaries while they can be used
+    // hold the boundaries while they can be used
     current = !starting && frames == start_served && frame_valid;
-    if (starting)
-      ctl_first_pass <= pass_first;
-    else if (!pass_open || (current && frame_finished))
-      ctl_first_pass <= 1'(noise());
     if (pass_open && (!current || fwd_strobe_cycle < 0 || now <= fwd_strobe_cycle))
       bnd_fwd_in <= case_bnd_in[pass_slot][2 * pass_number];
     else

@@ -49,6 +49,7 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_LEVEL = engine
 export SCAN_CHAINS = 4
 export SCAN_COLUMN_WIDTH = 10
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAIN_FILE = $(ENGINE_WORK)/chains.json
 
 # Clock tree

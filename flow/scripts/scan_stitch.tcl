@@ -135,24 +135,34 @@ proc connect_port {bterm net} {
   $bterm connect $net
 }
 
-# Remove tie cells whose net has no load left
+# Remove the ties and buffers that drove a net with no load left, back to their own inputs
 proc drop_tie_cells {net} {
-  set loads 0
-  set ties {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-        lappend ties [$iterm getInst]
-      }
-    } else {
-      incr loads
-    }
+  if {[llength [$net getBTerms]] > 0} {
+    return
   }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
-    foreach tie $ties {
-      odb::dbInst_destroy $tie
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      return
     }
-    odb::dbNet_destroy $net
+    set inst [$iterm getInst]
+    if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+      return
+    }
+    lappend drivers $inst
+  }
+  set inputs {}
+  foreach inst $drivers {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    drop_tie_cells $input
   }
 }
 
@@ -165,14 +175,32 @@ proc output_net {block iterm name} {
   return $net
 }
 
+# Put a buffer between a scan port and the chain
+# The ports were buffered before the chains existed, so the chain's own ends get one here.
+proc port_buffer {block bterm inward outward name} {
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set inst [odb::dbInst_create $block $master $name]
+  [$inst findITerm A] connect $inward
+  [$inst findITerm Y] connect $outward
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 # Stitch one chain: scan_in port, flops and blocks' chains in order, scan_out port
 # Each segment is {flop INST} or {block INST IN_PIN OUT_PIN}. Returns the number of flops.
 proc stitch_chain {block name scan_in scan_out segments} {
-  set net [[$block findBTerm $scan_in] getNet]
-  if {$net == "NULL"} {
-    set net [odb::dbNet_create $block ${name}_in]
-    [$block findBTerm $scan_in] connect $net
+  set port [$block findBTerm $scan_in]
+  set port_net [$port getNet]
+  if {$port_net == "NULL"} {
+    set port_net [odb::dbNet_create $block ${name}_port_in]
+    $port connect $port_net
   }
+  set net [odb::dbNet_create $block ${name}_in]
+  port_buffer $block $port $port_net $net ${name}_in_buffer
   set flops 0
   set link 0
   foreach segment $segments {
@@ -186,7 +214,9 @@ proc stitch_chain {block name scan_in scan_out segments} {
       set net [output_net $block [$inst findITerm [lindex $segment 3]] ${name}_[incr link]]
     }
   }
-  connect_port [$block findBTerm $scan_out] $net
+  set out_net [odb::dbNet_create $block ${name}_out]
+  connect_port [$block findBTerm $scan_out] $out_net
+  port_buffer $block [$block findBTerm $scan_out] $net $out_net ${name}_out_buffer
   return $flops
 }
 

@@ -54,6 +54,7 @@ export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_LEVEL = top
 export SCAN_COLUMN_WIDTH = 10
+export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_R
 export SCAN_CHAIN_FILE = $(TOP_WORK)/chains.json
 export SCAN_ENGINE_CHAINS = $(ENGINE_WORK)/chains.json
 

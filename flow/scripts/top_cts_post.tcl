@@ -26,10 +26,6 @@ foreach arc {min_clock_tree_path max_clock_tree_path} {
 set engine_latency [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
 puts [format "Clock tree: engine registers %.1f ps behind the engine pin" $engine_latency]
 
-# Even out the gated branches against the rest of the top's tree
-repair_clock_tree -max_skew 40 -no_timing
-report_clock_skew
-
 proc clock_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
   set head "(clk ^) r "
@@ -51,44 +47,42 @@ proc mean_arrival {names} {
   return [expr {$total / $count}]
 }
 
-# Delay the earlier branches until every register group meets the latest
-# Each round puts delay cells at the head of a branch that lags: ahead of both halves of the H-tree for the
-# engines, ahead of the core buffer for the top's ungated registers, ahead of the gates' buffer for the rest.
+# Delay the earliest branch until every register group meets the latest
+# Each round puts delay cells at the head of the branch that lags most: ahead of both halves of the H-tree for
+# the engines, ahead of the core buffer for the top's ungated registers, ahead of the gates' buffer for the rest.
 set heads [dict create engines clk_half* core clk_core* gated clk_gates*]
 set engine_pins [lmap pin [get_pins u_engine*/clk] {get_full_name $pin}]
 set step_cell $::env(CLOCK_DELAY_CELL)
 set delay_cells {}
 
 # Judge the branches on globally routed wires
-# The placement estimate prices the long H-tree nets on M5 and made them 90 ps slower than routed.
+# The placement estimate prices the long H-tree nets on M5 and made them 90 ps slower than routed. Later rounds
+# route only the nets that changed, so the other wires keep their routes and the measure stays steady.
 set_routing_layers -signal $::env(BALANCE_SIGNAL_LAYERS) -clock $::env(BALANCE_CLOCK_LAYERS)
-for {set round 0} {$round < 40} {incr round} {
-  global_route -allow_congestion
+global_route -allow_congestion
+set best_spread 1e9
+for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -global_routing
   set arrivals [dict create engines [expr {[mean_arrival $engine_pins] + $engine_latency}] \
     core [mean_arrival [dict get $::clock_branches core]] gated [mean_arrival [dict get $::clock_branches gated]]]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set ranked [lsort -real -stride 2 -index 1 $arrivals]
+  set spread [expr {[lindex $ranked end] - [lindex $ranked 1]}]
   puts [format "Clock tree: registers of the engines at %.1f ps, of the core at %.1f ps, behind gates at %.1f ps" \
     [dict get $arrivals engines] [dict get $arrivals core] [dict get $arrivals gated]]
-  set moved 0
-  dict for {branch arrival} $arrivals {
-    set gap [expr {$latest - $arrival}]
-    if {$gap <= $::env(CLOCK_BALANCE_PS)} {
-      continue
-    }
-    set cells [get_cells [dict get $heads $branch] -filter "ref_name != $step_cell"]
-    unset_dont_touch $cells
-    for {set count 0} {$count < max(1, int($gap / 50))} {incr count} {
-      set buffer [insert_buffer -buffer_cell $step_cell -load_pins [get_pins -of_objects $cells -filter "direction == input"] \
-        -location [list $middle $spine] -buffer_name clk_delay -net_name clk_delay]
-      lappend delay_cells [get_full_name [get_cells [expr {[catch {$buffer getName} text] ? [get_full_name $buffer] : $text}]]]
-    }
-    set_dont_touch $cells
-    set moved 1
-  }
-  if {!$moved} {
+  if {$spread <= $::env(CLOCK_BALANCE_PS) || $spread > $best_spread} {
     break
   }
+  set best_spread $spread
+  set cells [get_cells [dict get $heads [lindex $ranked 0]] -filter "ref_name != $step_cell"]
+  unset_dont_touch $cells
+  global_route -start_incremental
+  for {set count 0} {$count < max(1, int(($spread - $::env(CLOCK_BALANCE_PS)) / 40))} {incr count} {
+    set buffer [insert_buffer -buffer_cell $step_cell -load_pins [get_pins -of_objects $cells -filter "direction == input"] \
+      -location [list $middle $spine] -buffer_name clk_delay -net_name clk_delay]
+    lappend delay_cells [get_full_name [get_cells [expr {[catch {$buffer getName} text] ? [get_full_name $buffer] : $text}]]]
+  }
+  global_route -end_incremental
+  set_dont_touch $cells
 }
 if {[llength $delay_cells]} {
   set_dont_touch [get_cells $delay_cells]

@@ -6,13 +6,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the mesh and the straps down to the channel rows
-# M7 runs over the engines too, where it shares the tracks with the signals that cross them.
+# M7 runs over the engines too, where it shares the tracks with the signals that cross them. M8 and M9 carry
+# only power, so their straps are packed at 6.4 um, the closest that pairs of 1.6 um allow. At 25 um the mesh
+# alone dropped the engines by 7%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.384 -pitch 5.4 -offset 1.0 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7}
 add_pdn_connect -grid top -layers {M7 M8}

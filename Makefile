@@ -1,6 +1,7 @@
 # Trellis detector
 
 include flow/flow.mk
+include flow/views.mk
 include eco/kit_update/kit_update.mk
 include scripts/checks.mk
 
@@ -10,7 +11,7 @@ MUTANT_CORES ?= 12
 CHECK_BUILD := build/check
 PYTHON ?= python3
 
-.PHONY: all model model-check test test-function test-mutants test-floorplan-check test-flow test-early help
+.PHONY: all model model-check test test-function test-mutants test-floorplan-check test-flow test-early signoff help
 
 all: test
 
@@ -18,6 +19,8 @@ help:
 	@echo "make model        regenerate the test vectors and check the reference model"
 	@echo "make test         what CI runs: function checks, engine flow to global placement, equivalence, early checks"
 	@echo "make place-engine, make place-top   the layout through placement"
+	@echo "make views        hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make signoff      every level to GDS, the sign-off command on each, then the project's own checks"
 
 # Reference model and vectors
 model:
@@ -57,3 +60,7 @@ test-early: $(ENGINE_RESULTS)/3_3_place_gp.odb $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/trellis_det.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out $(CHECK_BUILD)/trellis_det.early
 
 test: model-check test-function test-mutants test-floorplan-check kit-update-test test-flow test-early
+
+# Whole sign-off of both levels and the project's own checks
+signoff: signoff-top views
+	$(MAKE) --no-print-directory own-checks

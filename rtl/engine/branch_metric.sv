@@ -34,9 +34,9 @@ module branch_metric
   level_t                  sample_wide;
   level_t                  distance [NUM_BRANCHES];
   level_t                  magnitude [NUM_BRANCHES];
-  logic [CLIP_WIDTH-1:0]   clipped_next [NUM_BRANCHES];
+  logic [NUM_BRANCHES-1:0][CLIP_WIDTH-1:0] clipped_next;
 
-  logic [CLIP_WIDTH-1:0]   clipped [NUM_BRANCHES];
+  logic [NUM_BRANCHES-1:0][CLIP_WIDTH-1:0] clipped;
   logic [GAMMA_WIDTH-2:0]  budget_low [2];
   gamma_t                  budget [2];
   logic [SHIFT_WIDTH-1:0]  shift_held;

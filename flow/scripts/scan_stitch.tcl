@@ -306,6 +306,9 @@ if {$::env(SCAN_LEVEL) == "top"} {
     first [[lindex $ordered 0 0] getName] last [[lindex $ordered end 0] getName]]
 }
 
+# Tie the new port buffers to the supplies
+global_connect
+
 # Check that no scan input is left on scan_en
 set open 0
 foreach inst [$block getInsts] {

@@ -558,8 +558,10 @@ synchronizer and the clearing of its handshake state.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and ``clk`` and ``reg_clk`` both run at
 10 ns. Every flip-flop is a scan flip-flop except the reset synchronizers, because the kit has no scan flip-flop
-with an asynchronous reset. Top chains 0 to 7 are in the ``clk`` domain, and chain e passes through the four chains
-of engine e and a share of the top's own flops. Chain 8 holds the ``reg_clk`` flops. Every clock gate is the kit's
+with an asynchronous reset. Top chains 0 to 7 are in the ``clk`` domain: chain e enters the four chains of engine e
+from ``scan_in[e]``, one after another, and then passes through a share of the top's own flops to ``scan_out[e]``.
+The RTL of the top joins the engines' chains so; the top's own flops are stitched in the layout. Chain 8 holds the
+``reg_clk`` flops. Every clock gate is the kit's
 ICG with its test enable tied to ``scan_en``.
 
 Port budgets

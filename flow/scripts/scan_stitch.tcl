@@ -256,7 +256,8 @@ if {$::env(SCAN_LEVEL) == "engine"} {
   }
 }
 
-# Top level: chain e through a share of the top's flops and then engine e's chains; the register port's own chain
+# Top level: chain e through engine e's chains, as the RTL joins them, and then a share of the top's flops; the
+# register port's own chain
 if {$::env(SCAN_LEVEL) == "top"} {
   set engine_text [read [open $::env(SCAN_ENGINE_CHAINS)]]
   set engine_lengths [lmap {match length} [regexp -all -inline {"flops": ([0-9]+)} $engine_text] {set length}]
@@ -285,11 +286,12 @@ if {$::env(SCAN_LEVEL) == "top"} {
     set halves [split_by [lindex $bands $column] 2 2]
     set share [lindex $halves $north]
     set ordered [keep_synchronizers [serpentine $share $column_width]]
-    set segments [lmap item $ordered {list flop [lindex $item 0]}]
     set inst [lindex $engine 0]
+    set segments {}
     for {set sub 0} {$sub < [llength $engine_lengths]} {incr sub} {
       lappend segments [list block $inst "scan_in\[$sub\]" "scan_out\[$sub\]"]
     }
+    lappend segments {*}[lmap item $ordered {list flop [lindex $item 0]}]
     set length [stitch_chain $block scan_chain$index "scan_in\[$index\]" "scan_out\[$index\]" $segments]
     set total [expr {$length + $engine_flops}]
     lappend chains [dict create chain $index clock clk scan_in "scan_in\[$index\]" scan_out "scan_out\[$index\]" \

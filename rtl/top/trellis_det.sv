@@ -30,7 +30,7 @@ module trellis_det (
   output logic        reg_ready,
   output logic        reg_slverr,
   input  logic        scan_en,
-  // Scan chains are stitched in the layout
+  // Scan chains are stitched in the layout; until then only the engines read scan_in[7:0]
   // verilator lint_off UNUSEDSIGNAL
   input  logic [8:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -58,6 +58,10 @@ module trellis_det (
   logic [7:0]        engine_bank;
   logic [7:0][29:0]  engine_taps;
   logic [7:0][2:0]   engine_shift;
+  // Each engine's last chain leaves it for the top's flops, which the layout stitches
+  // verilator lint_off UNUSEDSIGNAL
+  logic [7:0][3:0]   engine_scan_out;
+  // verilator lint_on UNUSEDSIGNAL
   logic [7:0]        engine_done;
 
   logic [6:0][159:0] boundary_fwd_out;
@@ -93,6 +97,8 @@ module trellis_det (
   logic [31:0]       response_rdata;
   logic              response_error;
 
+  // The scan chains are stitched in the layout. Top chain e enters engine e's four chains from scan_in[e], and the
+  // stitching then leads it through a share of the top's flops to scan_out[e], which is tied low until then.
   assign scan_out = '0;
 
   // Synchronize the resets
@@ -261,15 +267,15 @@ module trellis_det (
   );
 
   // Engines
-  // Segment e is engine u_engine<e>. Each engine's scan chains are stitched in the layout, and sts_busy is
+  // Segment e is engine u_engine<e>. Its four scan chains run one after another from scan_in[e], and sts_busy is
   // not used by the top.
   // verilator lint_off PINCONNECTEMPTY
   det_engine u_engine0 (
     .clk(clk),
     .rst_n(engine_rst_n[0]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[0][2:0], scan_in[0]}),
+    .scan_out(engine_scan_out[0]),
     .smp_valid(engine_smp_valid[0]),
     .smp_first(engine_smp_first[0]),
     .smp_data(engine_smp_data[0]),
@@ -299,8 +305,8 @@ module trellis_det (
     .clk(clk),
     .rst_n(engine_rst_n[1]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[1][2:0], scan_in[1]}),
+    .scan_out(engine_scan_out[1]),
     .smp_valid(engine_smp_valid[1]),
     .smp_first(engine_smp_first[1]),
     .smp_data(engine_smp_data[1]),
@@ -330,8 +336,8 @@ module trellis_det (
     .clk(clk),
     .rst_n(engine_rst_n[2]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[2][2:0], scan_in[2]}),
+    .scan_out(engine_scan_out[2]),
     .smp_valid(engine_smp_valid[2]),
     .smp_first(engine_smp_first[2]),
     .smp_data(engine_smp_data[2]),
@@ -361,8 +367,8 @@ module trellis_det (
     .clk(clk),
     .rst_n(engine_rst_n[3]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[3][2:0], scan_in[3]}),
+    .scan_out(engine_scan_out[3]),
     .smp_valid(engine_smp_valid[3]),
     .smp_first(engine_smp_first[3]),
     .smp_data(engine_smp_data[3]),
@@ -392,8 +398,8 @@ module trellis_det (
     .clk(clk),
     .rst_n(engine_rst_n[4]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[4][2:0], scan_in[4]}),
+    .scan_out(engine_scan_out[4]),
     .smp_valid(engine_smp_valid[4]),
     .smp_first(engine_smp_first[4]),
     .smp_data(engine_smp_data[4]),
@@ -423,8 +429,8 @@ module trellis_det (
     .clk(clk),
     .rst_n(engine_rst_n[5]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[5][2:0], scan_in[5]}),
+    .scan_out(engine_scan_out[5]),
     .smp_valid(engine_smp_valid[5]),
     .smp_first(engine_smp_first[5]),
     .smp_data(engine_smp_data[5]),
@@ -454,8 +460,8 @@ module trellis_det (
     .clk(clk),
     .rst_n(engine_rst_n[6]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[6][2:0], scan_in[6]}),
+    .scan_out(engine_scan_out[6]),
     .smp_valid(engine_smp_valid[6]),
     .smp_first(engine_smp_first[6]),
     .smp_data(engine_smp_data[6]),
@@ -485,8 +491,8 @@ module trellis_det (
     .clk(clk),
     .rst_n(engine_rst_n[7]),
     .scan_en(scan_en),
-    .scan_in(4'b0000),
-    .scan_out(),
+    .scan_in({engine_scan_out[7][2:0], scan_in[7]}),
+    .scan_out(engine_scan_out[7]),
     .smp_valid(engine_smp_valid[7]),
     .smp_first(engine_smp_first[7]),
     .smp_data(engine_smp_data[7]),

@@ -17,7 +17,7 @@ module level_table
   level_t base [8];
   level_t level_next [NUM_BRANCHES];
   logic parity;
-  logic [LEVEL_WIDTH-1:1] level_high [NUM_BRANCHES];
+  logic [NUM_BRANCHES-1:0][LEVEL_WIDTH-2:0] level_high;
 
   // Sign-extend taps
   for (genvar i = 0; i < NUM_TAPS; i++) begin : g_tap
@@ -56,7 +56,8 @@ module level_table
     end
   end
 
-  // Every level has the parity of the tap sum in bit 0, so one register holds that bit for all of them.
+  // Every level has the parity of the tap sum in bit 0, so one register holds that bit for all of them, and
+  // level_high[j] holds bits 8 to 1 of level j.
   always_ff @(posedge clk) begin
     parity <= level_next[0][0];
     for (int j = 0; j < NUM_BRANCHES; j++) begin

@@ -50,7 +50,7 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/engin
 	$(ENGINE_FLOW) do-4_1_cts do-4_cts
 
 # Engine routing, fill and stream
-$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/grt_post.tcl
 	$(ENGINE_FLOW) do-5_1_grt
 
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -124,7 +124,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/top_cts_pre
 	$(TOP_FLOW) do-4_1_cts do-4_cts
 
 # Top routing, fill and stream
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/grt_post.tcl
 	$(TOP_FLOW) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb

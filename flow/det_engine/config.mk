@@ -66,6 +66,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 # Setup keeps 60 ps for the kit update. Hold keeps 10 ps for the engine's paths as seen from the top.
 export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 10
+# Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
+# limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
+export SLEW_MARGIN = 15
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 
 # Fill and stream
 export GDS_ALLOW_EMPTY = fakeram.*

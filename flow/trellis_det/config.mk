@@ -77,6 +77,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 # Timing repair
 export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 10
+# Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
+# limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
+export SLEW_MARGIN = 15
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 
 # Stream, with the routed engine merged in
 export ADDITIONAL_GDS = $(ENGINE_RESULTS)/6_final.gds

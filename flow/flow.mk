@@ -53,8 +53,9 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/engin
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/grt_post.tcl
 	$(ENGINE_FLOW) do-5_1_grt
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/eco_slew.tcl
 	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ENGINE_RESULTS)/6_final.def: $(ENGINE_RESULTS)/5_route.odb
 	$(ENGINE_FLOW) do-finish
@@ -127,8 +128,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(FLOW_SCRIPTS)/top_cts_pre
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(FLOW_SCRIPTS)/grt_post.tcl
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(FLOW_SCRIPTS)/eco_slew.tcl
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb
 	$(TOP_FLOW) do-finish

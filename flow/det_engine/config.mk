@@ -70,6 +70,9 @@ export HOLD_SLACK_MARGIN = 10
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
+# The slew ECO after routing holds every driver to 90% of the 320 ps limit on the extracted wires.
+export ECO_SLEW_TARGET_PS = 290
+export ECO_ROUNDS = 3
 
 # Fill and stream
 export GDS_ALLOW_EMPTY = fakeram.*

@@ -13,7 +13,7 @@ TOP_FLOW = $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth-engine place-engine cts-engine grt-engine route-engine report-engine abstract-engine synth-top place-top \
-  cts-top grt-top route-top report-top bump-sources flow-ci
+  cts-top grt-top route-top report-top bump-sources flow-ci pictures
 
 # Engine synthesis
 synth-engine: $(ENGINE_NETLIST)
@@ -151,7 +151,16 @@ $(TOP_WORK)/trellis_det.png: $(TOP_WORK)/reports/3_place/summary.txt $(FLOW_SCRI
 
 place-top: $(TOP_WORK)/reports/3_place/summary.txt $(TOP_WORK)/trellis_det.png
 
-# Picture of a placed level
+# Pictures of the routed levels
+$(ENGINE_WORK)/det_engine_routed.png: $(ENGINE_RESULTS)/6_final.def $(FLOW_SCRIPTS)/save_picture.tcl
+	$(call picture,$(CELL_LEFS) $(SRAM_LEFS),$(ENGINE_RESULTS)/6_final.def,$@)
+
+$(TOP_WORK)/trellis_det_routed.png: $(TOP_RESULTS)/6_final.def $(FLOW_SCRIPTS)/save_picture.tcl
+	$(call picture,$(CELL_LEFS) $(ENGINE_ABSTRACT)/det_engine.lef,$(TOP_RESULTS)/6_final.def,$@)
+
+pictures: $(ENGINE_WORK)/det_engine_routed.png $(TOP_WORK)/trellis_det_routed.png
+
+# Picture of a level
 # $(1) LEFs, $(2) DEF, $(3) PNG
 define picture
 	@echo "picture: $(3)"

@@ -60,7 +60,11 @@ set delay_cells {}
 # route only the nets that changed, so the other wires keep their routes and the measure stays steady.
 set_routing_layers -signal $::env(BALANCE_SIGNAL_LAYERS) -clock $::env(BALANCE_CLOCK_LAYERS)
 global_route -allow_congestion
+# Rerouting moves the other branches by a few ps, so a round can leave the spread a little wider than before; the
+# rounds go on until the spread is within CLOCK_BALANCE_PS, or three rounds in a row bring no new best. (Stopping at
+# the first wider round left the top's ungated registers 39 ps ahead of the engines, and the flat skew at 102 ps.)
 set best_spread 1e9
+set stale 0
 for {set round 0} {$round < 20} {incr round} {
   estimate_parasitics -global_routing
   set arrivals [dict create engines [expr {[mean_arrival $engine_pins] + $engine_latency}] \
@@ -69,10 +73,20 @@ for {set round 0} {$round < 20} {incr round} {
   set spread [expr {[lindex $ranked end] - [lindex $ranked 1]}]
   puts [format "Clock tree: registers of the engines at %.1f ps, of the core at %.1f ps, behind gates at %.1f ps" \
     [dict get $arrivals engines] [dict get $arrivals core] [dict get $arrivals gated]]
-  if {$spread <= $::env(CLOCK_BALANCE_PS) || $spread > $best_spread} {
+  if {$spread < $best_spread} {
+    set best_spread $spread
+    set stale 0
+  } else {
+    incr stale
+  }
+  if {$spread <= $::env(CLOCK_BALANCE_PS) || $stale >= 3} {
     break
   }
-  set best_spread $spread
+  # A delay cell ahead of the H-tree halves moves the engines by about 90 ps, far more than it would mend, and the
+  # engines' SRAMs already hold the latest arrivals: the top's registers may lag the engines' by up to that step.
+  if {[lindex $ranked 0] == "engines" && $spread < $::env(CLOCK_ENGINE_STEP_PS)} {
+    break
+  }
   set cells [get_cells [dict get $heads [lindex $ranked 0]] -filter "ref_name != $step_cell"]
   unset_dont_touch $cells
   global_route -start_incremental

@@ -57,13 +57,16 @@ severity, the fix in the specification, and the test, assertion or flow run that
      - serious
      - The first sign-off keeps 60 ps of setup slack at SS and 55 ps of insertion in reserve. The update is tried on
        the first routed databases before RTL freeze.
-     - kit-update trial on the first routed databases (not yet run)
+     - kit-update trial on the first routed databases and its repeat on the second (run record "Kit update trial
+       on the first routed levels"); the engine keeps the reserve, the top does not yet (listed as open in the
+       README)
    * - R8
      - The top's IR share is unreachable with one feed point a bump.
      - serious
      - The drop is shared as 0.5% in the engine and 2.5% in the top, and each 16 um bump pad is contacted across
        its width on the M9 straps.
-     - the ir check at each level and the summed-drop script (not yet run)
+     - the ir check at each level and the summed-drop script of ``make own-checks`` (run record "Second whole
+       sign-off runs")
    * - R9
      - With one register per boundary, engine k+1's new backward metric overwrites the one engine k still needs.
      - minor

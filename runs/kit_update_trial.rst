@@ -238,3 +238,24 @@ Not checked
   any engine built with the present flow, not for this one alone. The RTL against the synthesized netlist was
   proved.
 - Scan shift, the reset check, simulation, IR drop, DRC and LVS were not run on the rebuilt levels.
+
+Repeat on the second routed levels
+----------------------------------
+
+The count and the wire measurement (``make -f eco/kit_update/trial.mk trial-start trial-count trial-wires
+trial-flat``) were run again on the routed engine and top of commit 5dd6e17, the layouts that the command signed
+off at 09:40 and 09:57 on 2026-12-23, before the top's last clock-balancing change. The rebuild on the updated
+platform was not run again.
+
+::
+
+   count: 9924 banned instances of 38476 (25.79%) in 67 cell types      (det_engine)
+   count: 766 banned instances of 19541 (3.92%) in 31 cell types        (trellis_det)
+   det_engine  SS setup_wns_ps 99.7  (kit rules)    94.9  (updated rules)
+   trellis_det SS setup_wns_ps  9.4  (kit rules)   -19.8  (updated rules)
+   flat:       SS setup worst  14.5  (kit rules)   -13.0  (updated rules)
+
+The engine keeps its reserve (94.9 ps with the updated wires). The top's worst paths at the kit's rules are scan
+paths timed in the functional mode: ``scan_in[4]`` into engine 4's first chain and a boundary register to
+``scan_out[3]``; its worst functional path, ``ext_ready`` into the extrinsic link's registers, read 52.7 ps flat.
+With the updated wires the top and the flat design miss setup, so the top's margin for the update is still open.

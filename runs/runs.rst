@@ -98,3 +98,43 @@ the cause and the fix of each run that decided something.
      - none
      - 0 routing markers
      - 45,245 engine cells, 19,824 top cells
+   * - first whole sign-off (``runs/first_signoff.rst``)
+     - 232517a
+     - det_engine
+     - GDS, sign-off OPEN
+     - +102.6 ps
+     - 0
+     - +10.3 ps (FF)
+     - none
+     - 0 judged markers
+     - 38,187 placed cells
+   * - first whole sign-off (``runs/first_signoff.rst``)
+     - 232517a
+     - trellis_det
+     - GDS, sign-off OPEN
+     - +66.7 ps (flat +38.3 ps)
+     - 0
+     - +6.2 ps (FF)
+     - none
+     - 0 judged markers
+     - 8 engines and the top's own cells
+   * - second whole sign-off (``runs/second_signoff.rst``)
+     - defd4af
+     - det_engine
+     - GDS after the slew ECO, SIGNOFF PASS
+     - +114.4 ps
+     - 0
+     - +8.1 ps (FF)
+     - none
+     - 0 judged markers
+     - 5,456 um\ :sup:`2` (38,476 cells)
+   * - second whole sign-off (``runs/second_signoff.rst``)
+     - defd4af
+     - trellis_det
+     - GDS after the slew ECO, SIGNOFF PASS
+     - +53.3 ps (flat +67.7 ps)
+     - 0
+     - +2.8 ps (FF)
+     - none
+     - 0 judged markers
+     - 2,744 um\ :sup:`2` (18,227 cells) and 8 engines

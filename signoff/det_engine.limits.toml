@@ -42,3 +42,9 @@ max = 141
 [[goal]]
 figure = "bench_pass_cycles"
 max = 4800
+
+# Frozen outline: 154.332 x 154.440 um, from 54% utilization of the first placed engine
+[[goal]]
+figure = "die_area_um2"
+min = 23834
+max = 23836

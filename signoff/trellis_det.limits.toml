@@ -88,3 +88,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_pass_cycles"
 max = 4800
+
+# Frozen outline: 657.328 x 328.880 um, two rows of four engines with 10 um channels and 5 um margins
+[[goal]]
+figure = "die_area_um2"
+min = 216181
+max = 216183

@@ -387,6 +387,11 @@ Every engine port except the clock and scan is registered inside the engine next
 during the pass. ``bnd_fwd_in`` is used at the start of the pass and ``bnd_bwd_in`` at the end of step (71, 63), so
 each must be stable from its neighbour's strobe until then. After reset the sample bank that takes writes is bank 1.
 
+``bnd_fwd_out_strobe`` and ``bnd_bwd_out_strobe`` are the enables of the clock gates in front of the top's boundary
+registers, so the 2,240 boundary flops (a forward and a backward register of 160 bits at each of the seven
+boundaries) are clocked once a pass. Engine 0 holds the codeword's first segment and engine 7 its last, so engine
+0's backward strobe and engine 7's forward strobe are left unconnected.
+
 Flow control
 ------------
 
@@ -613,7 +618,11 @@ in the north row from west to east and engines 7 to 4 in the south row from west
 neighbours abut and engines 3 and 4 meet at the east end. North-row engines are placed R0 and south-row engines
 R180, so every engine's pins face the spine. The spine and the vertical channels are 10 um wide, and the die margin
 is 5 um. Samples enter at the west end of the spine, the LDPC links leave at the east end, and the register port,
-clocks, resets and scan pins sit at the south centre.
+clocks, resets, ``scan_en`` and the register port's chain ends (``scan_in[8]``, ``scan_out[8]``) sit at the south
+centre. The ends of chain e, ``scan_in[e]`` and ``scan_out[e]``, sit on the die edge beside engine e, the north edge
+for engines 0 to 3 and the south edge for engines 4 to 7, above or below that engine's own scan pins. From the south
+centre the far chains had needed up to 460 um of buffered wire, which left the top only 53 ps of setup slack in the
+functional mode.
 
 The plan sized an engine of about 24,000 cells and 7,326 um\ :sup:`2` of SRAM at 54% utilization, counted as
 standard cells plus macros over the core, to about 141 um square. The first placed engine holds 35,700 cells with
@@ -670,7 +679,13 @@ Timing, size and threshold voltage
 
 Timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, and hold also at FF with
 8 ps. The first sign-off keeps at least 60 ps of setup slack at SS on both levels, because the kit update later adds
-10% wire capacitance and replaces banned cells. LVT is the base flavour, RVT serves paths with slack, and SLVT is at
+10% wire capacitance and replaces banned cells. The engine's layout is repaired to 20 ps of hold slack at FF and the
+top's to 30 ps, because the detailed routes take back part of what the repair sees before them: the engine's routed
+slack came out at 8.1 ps from a 10 ps repair, and the top's at 1.4 ps from a 15 ps repair on a scan input between two
+boundary registers behind different clock gates. Flat timing across both levels must time each input of a gate on its
+own, as sign-off does. A timer that takes the inputs of a gate that share one net as switching together (an AO32
+with two inputs tied, for example) reads such hold paths up to 16.5 ps shorter, which once made the flat figure
+inside the engines 7 ps worse than the engine's own run. LVT is the base flavour, RVT serves paths with slack, and SLVT is at
 most 25% of cells.
 
 The sizing parameter ``NUM_STATES`` sets the trellis size. 16 states are planned, and 8 with reduced-state tap

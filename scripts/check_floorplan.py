@@ -35,7 +35,8 @@ ENGINE_EAST = re.compile(r"bnd_fwd_out|bnd_bwd_in")
 # Top pin sides
 TOP_WEST = re.compile(r"smp_")
 TOP_EAST = re.compile(r"apr_|ext_")
-TOP_SOUTH_CENTRE = re.compile(r"reg_|scan_|clk$|rst_n$")
+TOP_SOUTH_CENTRE = re.compile(r"reg_|scan_en$|scan_(in|out)\[8\]$|clk$|rst_n$")
+TOP_ENGINE_CHAIN = re.compile(r"scan_(in|out)\[([0-7])\]$")
 
 ESCAPE_CHANNEL_UM = 5.0
 TOP_CHANNEL_UM = 10.0
@@ -531,7 +532,15 @@ def check_top_pins(design, report):
     for name, pin in pins.items():
         box = pin_box(pin)
         side = edge_of(box, die)
-        if TOP_WEST.match(name):
+        chain = TOP_ENGINE_CHAIN.match(name)
+        if chain:
+            engine = int(chain.group(2))
+            wanted = "N" if engine < 4 else "S"
+            column = engine if engine < 4 else 7 - engine
+            middle = (box[0] + box[2]) / 2 - die[0]
+            if side == wanted and not column * width / 4 <= middle <= (column + 1) * width / 4:
+                side = f"{side}, off engine {engine}'s column"
+        elif TOP_WEST.match(name):
             wanted = "W"
         elif TOP_EAST.match(name):
             wanted = "E"

@@ -63,9 +63,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Timing repair
-# Setup keeps 60 ps for the kit update. Hold keeps 10 ps for the engine's paths as seen from the top.
+# Setup keeps 60 ps for the kit update. Hold keeps 20 ps: a 10 ps repair came out of detailed routing at 8.1 ps.
 export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20
 # Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15

@@ -76,8 +76,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Timing repair
+# Hold keeps 30 ps: the routed clock branches behind the boundary registers' gates come out up to 14 ps apart from
+# their estimate, and repair to 15 ps left 1.4 ps at sign-off on a scan input between two such registers.
 export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 30
 # Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15

@@ -7,4 +7,6 @@ SIM_EXE ?= poppy
 GATE_SIM = $(SIM_EXE) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) -f {files} --top {top}
 
 # Flat timing session in OpenROAD's Tcl; the check fills in {script}
-FLAT_TIMER = $(LAYOUT_EXE) -exit -no_splash {script}
+# The session sources FLAT_TIMER_SETUP before it reads the design.
+FLAT_TIMER_SETUP := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/flat_timer.tcl
+FLAT_TIMER = env FLAT_TIMER_SETUP=$(FLAT_TIMER_SETUP) $(LAYOUT_EXE) -exit -no_splash {script}

@@ -136,6 +136,17 @@ test-own-checks:
 	$(EXPECT) --name flat_timing/short_period --expect $(CHECK_CASES)/flat_timing/short_period/expect -- \
 	  $(call flat_timing,$(CHECK_CASE_TOP_NETLIST),$(CHECK_CASE_ENGINE_NETLIST),--ideal-clocks \
 	  --sdc $(CHECK_CASES)/flat_timing/short_period/clock_period.sdc,$(CASE_WORK)/flat_short_period)
+	@echo "cases: flat timing, on the routed levels with their parasitics"
+	$(PYTHON) $(CHECK_CASES)/flat_timing/drop_nets.py --spef $(call CHECK_ENGINE_SPEF,SS) --every 50 \
+	  --out $(CASE_WORK)/engine_missing_nets.spef
+	$(EXPECT) --name flat_timing/missing_nets --expect $(CHECK_CASES)/flat_timing/missing_nets/expect -- \
+	  $(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),--top-spef SS=$(call CHECK_TOP_SPEF,SS) \
+	  --top-spef FF=$(call CHECK_TOP_SPEF,FF) --block-spef SS=$(CASE_WORK)/engine_missing_nets.spef \
+	  --block-spef FF=$(CASE_WORK)/engine_missing_nets.spef,$(CASE_WORK)/flat_missing_nets)
+	$(EXPECT) --name flat_timing/foreign_spef --expect $(CHECK_CASES)/flat_timing/foreign_spef/expect -- \
+	  $(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),--top-spef SS=$(call CHECK_TOP_SPEF,SS) \
+	  --top-spef FF=$(call CHECK_TOP_SPEF,FF) --block-spef SS=$(call CHECK_TOP_SPEF,SS) \
+	  --block-spef FF=$(call CHECK_TOP_SPEF,FF),$(CASE_WORK)/flat_foreign_spef)
 	@echo "cases: clock tree"
 	$(foreach case,within late_insertion wide_skew cut_short,$(EXPECT) --name clock_tree/$(case) \
 	  --expect $(CHECK_CASES)/clock_tree/$(case)/expect -- $(PYTHON) $(CHECK_SCRIPTS)/clock_tree.py \

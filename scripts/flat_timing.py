@@ -11,6 +11,7 @@ import sys
 from gate_sim import Report
 
 SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "flat_timing.tcl")
+INSTANCE = re.compile(r"\s+([A-Za-z_]\w*)\s+\\?(\S+)\s*\(")
 
 
 class FigureError(Exception):
@@ -37,6 +38,62 @@ def tcl_list(items):
     return "{" + " ".join("{" + item + "}" for item in items) + "}"
 
 
+def spef_cells(path):
+    """Design name of a SPEF file and the cell of every instance its nets connect."""
+    design = None
+    names = {}
+    cells = {}
+    mapping = False
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            if line.startswith("*NAME_MAP"):
+                mapping = True
+            elif line.startswith(("*PORTS", "*D_NET")):
+                mapping = False
+            if line.startswith("*DESIGN "):
+                design = line.split(None, 1)[1].strip().strip('"')
+            elif line.startswith("*I ") and " *D " in line:
+                words = line.split()
+                instance = words[1].rpartition(":")[0]
+                if instance.startswith("*"):
+                    instance = names.get(instance, instance)
+                cells.setdefault(instance, words[words.index("*D") + 1])
+            elif mapping and line[1:2].isdigit():
+                index, _, name = line.rstrip("\n").partition(" ")
+                names[index] = re.sub(r"\\(.)", r"\1", name)
+    return design, cells
+
+
+def netlist_cells(path, module):
+    """Cell of every instance in one module of a flat netlist."""
+    cells = {}
+    inside = False
+    with open(path, errors="replace") as stream:
+        for line in stream:
+            if line.startswith("module "):
+                inside = line.split()[1].split("(")[0] == module
+            elif inside and (match := INSTANCE.match(line)):
+                cells[match[2]] = match[1]
+    if not cells:
+        raise FigureError(f"{path} holds no instances of module {module}")
+    return cells
+
+
+def spef_mismatch(spef, netlist, level):
+    """Why the SPEF file does not belong to this level's netlist, or None."""
+    design, wired = spef_cells(spef)
+    if design != level:
+        return f"{spef} is for design {design or 'unnamed'}, not {level}"
+    placed = netlist_cells(netlist, level)
+    unknown = sorted(name for name in wired if name not in placed)
+    changed = sorted(name for name, cell in wired.items() if name in placed and placed[name] != cell)
+    if unknown or changed:
+        first = unknown[:1] + [f"{name} ({wired[name]}, now {placed[name]})" for name in changed[:1]]
+        return (f"{spef} names {len(unknown)} instances that {netlist} lacks and {len(changed)} of another cell, "
+                f"such as {' and '.join(first)}")
+    return None
+
+
 def read_figures(path):
     """Slack, boundary and clock lines of one corner's figure file; every section must be there."""
     if not os.path.isfile(path):
@@ -44,7 +101,7 @@ def read_figures(path):
     lines = open(path).read().splitlines()
     if not lines or lines[-1] != "end":
         raise FigureError(f"{path} is cut short")
-    figures = {"slack": {}, "boundary": {}, "clock": {}, "clocks": None}
+    figures = {"slack": {}, "boundary": {}, "clock": {}, "clocks": None, "annotation": None}
     for line in lines[1:-1]:
         words = line.split()
         if words[0] == "clocks" and len(words) == 2:
@@ -55,6 +112,8 @@ def read_figures(path):
             figures["boundary"][(words[1], words[2])] = None
         elif words[0] == "boundary" and len(words) == 6:
             figures["boundary"][(words[1], words[2])] = (float(words[3]), words[4], words[5])
+        elif words[0] == "annotation" and len(words) == 4:
+            figures["annotation"] = (int(words[1]), int(words[2]), words[3])
         elif words[0] == "clock" and len(words) >= 4:
             figures["clock"][words[1]] = words[2:]
         else:
@@ -66,6 +125,8 @@ def read_figures(path):
         missing.append("clock")
     if figures["clocks"] not in ("ideal", "propagated"):
         missing.append("clocks")
+    if figures["annotation"] is None:
+        missing.append("annotation")
     if missing:
         raise FigureError(f"{path} lacks {', '.join(missing)}")
     return figures
@@ -98,6 +159,19 @@ def main():
         unread = []
         top_spef = by_corner(args.top_spef, "--top-spef")
         block_spef = by_corner(args.block_spef, "--block-spef")
+
+        # Parasitics of each level against its netlist
+        foreign = 0
+        for level, netlist, given in ((block, netlists[0], block_spef), (args.top, netlists[1], top_spef)):
+            for corner in args.corner:
+                if corner not in given:
+                    continue
+                print(f"comparing {given[corner]} with {netlist}", flush=True)
+                problem = spef_mismatch(need_file(given[corner], "parasitics"), netlist, level)
+                report.item(f"spef/{level}/{corner}", problem is None, problem or "every instance it names has its cell in the netlist")
+                foreign += problem is not None
+        if foreign:
+            raise FigureError("parasitics that do not belong to the netlists are not timed")
 
         for corner in args.corner:
             if corner not in liberty:
@@ -138,6 +212,11 @@ def main():
 
             # Judge the corner
             figures = read_figures(figure_file)
+            if all(spef):
+                bare, partial, first = figures["annotation"]
+                report.item(f"annotation/{corner}", not bare and not partial,
+                            f"{bare} drivers of loaded nets have no parasitics and {partial} have them in part, such as {first}"
+                            if bare or partial else "every loaded net has parasitics")
             for side in ("setup", "hold"):
                 worst, total = figures["slack"][side]
                 report.item(f"{side}/{corner}", worst >= 0, f"worst {worst:.1f} ps, total negative {total:.1f} ps")

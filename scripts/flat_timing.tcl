@@ -5,6 +5,11 @@ set corner $flat(corner)
 set out $flat(out)
 set_thread_count $flat(threads)
 
+# Settings of the timer itself, where the timer needs any
+if {[info exists ::env(FLAT_TIMER_SETUP)]} {
+  source $::env(FLAT_TIMER_SETUP)
+}
+
 # Read the views and both levels
 foreach library $flat(liberty) {
   read_liberty $library
@@ -30,6 +35,51 @@ if {$flat(top_spef) ne ""} {
 }
 puts "flat: [llength $copies] copies of $flat(block)"
 
+# Drivers still without parasitics
+report_parasitic_annotation -report_unannotated > $out/annotation_$corner.txt
+set stream [open $out/annotation_$corner.txt]
+set lines [split [read $stream] \n]
+close $stream
+set section ""
+set counts [dict create]
+set listed [dict create whole {} partial {}]
+foreach line $lines {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count part]} {
+    set section [expr {$part eq "" ? "whole" : "partial"}]
+    dict set counts $section $count
+  } elseif {$section ne "" && [regexp {^\s+(\S+)$} $line -> name]} {
+    dict lappend listed $section $name
+  } elseif {[string trim $line] ne ""} {
+    error "flat: cannot read the annotation report line '$line'"
+  }
+}
+foreach section {whole partial} {
+  if {![dict exists $counts $section]} {
+    error "flat: the annotation report gives no $section count"
+  }
+  if {[dict get $counts $section] != [llength [dict get $listed $section]]} {
+    error "flat: the annotation report counts [dict get $counts $section] $section drivers but lists [llength [dict get $listed $section]]"
+  }
+}
+
+# Only a driver with loads needs a wire; unloaded outputs such as a full adder's CON have none.
+set bare {}
+foreach name [dict get $listed whole] {
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} {
+    set driver [get_ports -quiet $name]
+  }
+  if {$driver eq ""} {
+    error "flat: no pin or port $name in the design"
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend bare $name
+  }
+}
+set partial [dict get $listed partial]
+puts "flat: $corner [llength $bare] loaded drivers without parasitics, [llength $partial] with them in part"
+
 # Constraints of the top, then the settings that sign-off adds
 # Before the clock tree is built the clocks stay ideal, as the flow times them there.
 set ::clock_tree_built [expr {!$flat(ideal)}]
@@ -51,6 +101,7 @@ if {[llength $memories]} {
 set figures [open $out/figures_$corner.txt w]
 puts $figures "corner $corner"
 puts $figures "clocks [expr {$flat(ideal) ? "ideal" : "propagated"}]"
+puts $figures "annotation [llength $bare] [llength $partial] [lindex [concat $bare $partial none] 0]"
 foreach {side delay} {setup max hold min} {
   set worst [sta::worst_slack -$delay]
   set total [sta::total_negative_slack -$delay]

@@ -52,7 +52,8 @@
       "+test=apriori +case=nominal +seed=2",
       "+test=reuse +seed=4",
       "+test=reset +case=nominal",
-      "+test=boundary +leftover=4"
+      "+test=boundary +leftover=4",
+      "+test=late_apriori +case=nominal"
     ],
     "timescale": "1ns/1ps"
   },

@@ -48,3 +48,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flop swap and chain stitching are done in the layout after synthesis"
+
+# Faults
+# Two changes in the engine that the top's bench cannot see, which the engine bench must catch
+[[fault]]
+patch = "tests/faults/bwd_strobe_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/first_pass_load_inverted.patch"
+fails = "bench"

@@ -15,6 +15,9 @@ module det_engine_tb;
   localparam int BWD_STROBE_RUN = 134;
   localparam int FWD_STROBE_RUN = 4614;
   localparam int WRITE_MARGIN = 12;
+  localparam int LATE_MARGIN = 2;
+  localparam int LATE_WORDS = 4;
+  localparam int LATE_GAP = 4;
   localparam int RESET_CYCLES = 40;
   localparam int LATENCY_LIMIT = 141;
   localparam int PASS_LIMIT = 4800;
@@ -266,6 +269,11 @@ module det_engine_tb;
   int apr_pass;
   bit apr_bursty;
   int apr_junk;
+  int apr_decoys;
+  int apr_limit;
+  int apr_word_gap;
+  int write_margin;
+  int late_words;
   int start_requests;
   int start_slot;
   int start_pass_number;
@@ -305,6 +313,8 @@ module det_engine_tb;
   bit pass_first;
   int stall_left;
   int sweep_served;
+  bit run_last;
+  int late_reads;
 
   // monitor state, written on the falling edge
   bit checking;
@@ -347,6 +357,26 @@ module det_engine_tb;
     if (slot_index > 70)
       return WORDS;
     return (64 * slot_index + 127) / WORD_VALUES + 1;
+  endfunction
+
+  // The forward reader fetches word 0 in run cycle 2 and word w > 0 in run cycle 18w - 1, eight cycles before the
+  // step of its first position. Words 0 to 3 are fetched by no other reader before that.
+  function automatic int forward_fetch(int word);
+    return word == 0 ? 2 : WORD_VALUES * word - 1;
+  endfunction
+
+  function automatic int late_needed(int run_index);
+    int count;
+    count = 0;
+    for (int word = 0; word < late_words; word++)
+      if (forward_fetch(word) <= run_index)
+        count = word + 1;
+    return count;
+  endfunction
+
+  // A decoy has the opposite sign at full scale
+  function automatic logic [5:0] decoy(logic [5:0] value);
+    return value[5] ? 6'h1f : 6'h20;
   endfunction
 
   function automatic int burst_length();
@@ -413,7 +443,7 @@ module det_engine_tb;
 
     // count a priori words written
     while (words_written < WORDS && word_done_cycle[words_written] >= 0
-           && word_done_cycle[words_written] + WRITE_MARGIN <= now)
+           && word_done_cycle[words_written] + write_margin <= now)
       words_written++;
     words_ready <= words_written;
 
@@ -434,9 +464,22 @@ module det_engine_tb;
       sweep_served = run_index;
       stall_left = sweep_length[run_index] - 1;
     end
-    if (pass_open && !pass_first && run_index <= LAST_VALUE_RUN && words_written < words_needed(run_index))
+    if (pass_open && !pass_first && run_index <= LAST_VALUE_RUN
+        && words_written < (late_words > 0 ? late_needed(run_index) : words_needed(run_index)))
       allow = 0;
     ctl_run <= allow;
+
+    // check that each late word is fetched in the first cycle after the write queue's free cycle
+    if (late_words > 0 && allow && !starting && pass_open && !pass_first)
+      for (int word = 0; word < late_words; word++)
+        if (run_index == forward_fetch(word)) begin
+          if (!run_last && word_done_cycle[word] >= 0 && now == word_done_cycle[word] + LATE_MARGIN)
+            late_reads++;
+          else
+            fail($sformatf("late word %0d: run index %0d driven %0d cycles after its last value, run before %b",
+                           word, run_index, now - word_done_cycle[word], run_last));
+        end
+    run_last = allow;
 
     // sample beats
     if (sample_requests != sample_served) begin
@@ -516,11 +559,16 @@ module det_engine_tb;
         end else begin
           value_index = (apr_pass - 1) * POSITIONS + apr_position;
           apr_first <= apr_position == 0;
-          apr_data <= case_apriori[apr_slot][value_index];
-          if (apr_position % WORD_VALUES == WORD_VALUES - 1)
+          if (apr_position < apr_decoys)
+            apr_data <= decoy(case_apriori[apr_slot][value_index]);
+          else
+            apr_data <= case_apriori[apr_slot][value_index];
+          if (apr_position % WORD_VALUES == WORD_VALUES - 1) begin
             word_done_cycle[apr_position / WORD_VALUES] = now;
+            apr_gap_left = apr_word_gap;
+          end
           apr_position++;
-          if (apr_position == POSITIONS)
+          if (apr_position == apr_limit)
             apr_active = 0;
         end
         if (apr_bursty) begin
@@ -968,6 +1016,11 @@ module det_engine_tb;
     apr_pass = 1;
     apr_bursty = 0;
     apr_junk = 0;
+    apr_decoys = 0;
+    apr_limit = POSITIONS;
+    apr_word_gap = 0;
+    write_margin = WRITE_MARGIN;
+    late_words = 0;
     start_requests = 0;
     start_slot = 0;
     start_pass_number = 0;
@@ -1007,6 +1060,8 @@ module det_engine_tb;
     pass_first = 1;
     stall_left = 0;
     sweep_served = -1;
+    run_last = 0;
+    late_reads = 0;
     checking = 0;
     reset_age = 0;
     frames = 0;
@@ -1131,6 +1186,41 @@ module det_engine_tb;
         run_sector(0, 1, 0, -1, 8, 1);
         run_sector(1, 0, 0, -1, 8, 2);
         run_sector(2, 1, 0, -1, 8, -1);
+      end
+
+      // Read the forward reader's first four words in the first cycle they can be read. The whole stream goes in
+      // first with decoys in those words, and it restarts as the pass starts with the true values, the engine
+      // stalled until each word's last value has arrived. The pin register and the packer take two cycles, the
+      // write queue writes in that stall cycle, and the fetch follows in the next.
+      "late_apriori": begin
+        run_mode = RUN_ON;
+        write_margin = LATE_MARGIN;
+        fill_bank(0, 0, 0);
+        wait_bank_written();
+        start_pass(0, 0, 1);
+        for (int pass = 1; pass < case_passes[0]; pass++) begin
+          wait_pass_done();
+          late_words = 0;
+          apr_decoys = LATE_WORDS * WORD_VALUES;
+          apr_limit = POSITIONS;
+          apr_word_gap = 0;
+          stream_apriori(0, pass, 0, 0);
+          wait_words(WORDS);
+          tick(20);
+
+          late_words = LATE_WORDS;
+          apr_decoys = 0;
+          apr_limit = LATE_WORDS * WORD_VALUES;
+          apr_word_gap = LATE_GAP;
+          late_reads = 0;
+          stream_apriori(0, pass, 0, 0);
+          start_pass(0, pass, 1);
+          wait_pass_done();
+          $display("pass %0d: %0d late words fetched three cycles after their last values", pass, late_reads);
+          if (late_reads != LATE_WORDS)
+            fail($sformatf("pass %0d: %0d of %0d late words checked", pass, late_reads, LATE_WORDS));
+        end
+        wait_pass_done();
       end
 
       "reset": begin

@@ -42,25 +42,7 @@ EQUIV_ENGINE_NETLIST ?= $(ENGINE_WORK)/reports/3_3_place_gp/det_engine.v
 EQUIV_LIBS = $(call cell_libs,SS) $(SRAM_LIBS)
 
 .PHONY: equiv-engine
-equiv-engine: $(EQUIV_ENGINE_NETLIST) $(ENGINE_NETLIST)
-	@echo "equivalence: det_engine, RTL to synthesis to placement"
-	rm -rf $(EQUIV_ENGINE_DIR) && mkdir -p $(EQUIV_ENGINE_DIR)/in
-	cp $(ENGINE_NETLIST) $(EQUIV_ENGINE_DIR)/in/synth.v
-	cp $(EQUIV_ENGINE_NETLIST) $(EQUIV_ENGINE_DIR)/in/placed.v
-	python3 $(FLOW_ROOT)/scripts/drop_ports.py $(ENGINE_NETLIST) --module det_engine --port scan_out \
-	  --out $(EQUIV_ENGINE_DIR)/in/synth_functional.v
-	python3 $(FLOW_ROOT)/scripts/drop_ports.py $(EQUIV_ENGINE_NETLIST) --module det_engine --port scan_out \
-	  --out $(EQUIV_ENGINE_DIR)/in/placed_functional.v
-	cp -r $(ENGINE_WORK)/synth/stages $(EQUIV_ENGINE_DIR)/in/stages
-	@$(SYNTH_EXE) ref --top det_engine $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  -o $(EQUIV_ENGINE_DIR)/in/ref.v --findings $(EQUIV_ENGINE_DIR)/in/ref.findings \
-	  --ignore-assertions $(RTL_COMMON) $(RTL_ENGINE) > $(EQUIV_ENGINE_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQUIV_ENGINE_DIR)/ref.log; exit 1; }
-	$(call equiv_rtl_job,det_engine,$(EQUIV_ENGINE_DIR))
-	$(call equiv_layout_job,det_engine,$(EQUIV_ENGINE_DIR))
-	$(call equiv_run,$(EQUIV_ENGINE_DIR),rtl)
-	$(call equiv_run,$(EQUIV_ENGINE_DIR),layout)
-	@echo "equivalence: det_engine placed netlist proved equal to the RTL"
+equiv-engine: $(EQUIV_ENGINE_DIR)/proved.txt
 
 # RTL against synthesis
 # The engine is used only after a reset, which its synchronous rst_n takes through the port register and the
@@ -121,3 +103,28 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 equiv_list = $(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))
+
+# Both jobs on the engine
+# The line that ends the proof is written last, so a failed job is run again at the next call.
+$(EQUIV_ENGINE_DIR)/proved.txt: $(EQUIV_ENGINE_NETLIST) $(ENGINE_NETLIST) \
+  $(call content_key,$(FLOW_KEYS)/det_engine_equiv.key,$(RTL_COMMON) $(RTL_ENGINE) $(FLOW_ROOT)/scripts/drop_ports.py \
+  $(KIT_KEY_FILES),$(SYNTH_EXE) $(EQUIV_EXE) $(FLOW_THREADS) $(EQUIV_LIBS) $(value equiv_rtl_job) \
+  $(value equiv_layout_job) $(value equiv_run))
+	@echo "equivalence: det_engine, RTL to synthesis to placement"
+	rm -rf $(EQUIV_ENGINE_DIR) && mkdir -p $(EQUIV_ENGINE_DIR)/in
+	cp $(ENGINE_NETLIST) $(EQUIV_ENGINE_DIR)/in/synth.v
+	cp $(EQUIV_ENGINE_NETLIST) $(EQUIV_ENGINE_DIR)/in/placed.v
+	python3 $(FLOW_ROOT)/scripts/drop_ports.py $(ENGINE_NETLIST) --module det_engine --port scan_out \
+	  --out $(EQUIV_ENGINE_DIR)/in/synth_functional.v
+	python3 $(FLOW_ROOT)/scripts/drop_ports.py $(EQUIV_ENGINE_NETLIST) --module det_engine --port scan_out \
+	  --out $(EQUIV_ENGINE_DIR)/in/placed_functional.v
+	cp -r $(ENGINE_WORK)/synth/stages $(EQUIV_ENGINE_DIR)/in/stages
+	@$(SYNTH_EXE) ref --top det_engine $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+	  -o $(EQUIV_ENGINE_DIR)/in/ref.v --findings $(EQUIV_ENGINE_DIR)/in/ref.findings \
+	  --ignore-assertions $(RTL_COMMON) $(RTL_ENGINE) > $(EQUIV_ENGINE_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_ENGINE_DIR)/ref.log; exit 1; }
+	$(call equiv_rtl_job,det_engine,$(EQUIV_ENGINE_DIR))
+	$(call equiv_layout_job,det_engine,$(EQUIV_ENGINE_DIR))
+	$(call equiv_run,$(EQUIV_ENGINE_DIR),rtl)
+	$(call equiv_run,$(EQUIV_ENGINE_DIR),layout)
+	@echo "equivalence: det_engine placed netlist proved equal to the RTL" | tee $@

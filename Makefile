@@ -11,7 +11,8 @@ MUTANT_CORES ?= 12
 CHECK_BUILD := build/check
 PYTHON ?= python3
 
-.PHONY: all model model-check test test-function test-mutants test-floorplan-check test-flow test-early signoff help
+.PHONY: all model model-check test test-function test-mutants test-floorplan-check test-content-keys test-flow test-early \
+  signoff help
 
 all: test
 
@@ -49,6 +50,10 @@ test-mutants:
 test-floorplan-check:
 	$(PYTHON) tests/check_floorplan_cases.py
 
+# Make rules on stub results, against rules with a key left out
+test-content-keys:
+	$(PYTHON) tests/check_content_keys.py
+
 # Engine through global placement, equivalence and floorplan check
 test-flow: flow-ci equiv-engine
 	$(PYTHON) scripts/check_floorplan.py --level det_engine --unstitched --def $(ENGINE_WORK)/reports/3_3_place_gp/det_engine.def
@@ -59,7 +64,7 @@ test-early: $(ENGINE_RESULTS)/3_3_place_gp.odb $(TOP_NETLIST)
 	  --out $(CHECK_BUILD)/det_engine.early
 	$(SIGNOFF) run signoff/trellis_det.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out $(CHECK_BUILD)/trellis_det.early
 
-test: model-check test-function test-mutants test-floorplan-check kit-update-test test-flow test-early
+test: model-check test-function test-mutants test-floorplan-check test-content-keys kit-update-test test-flow test-early
 
 # Whole sign-off of both levels and the project's own checks
 signoff: signoff-top views

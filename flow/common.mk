@@ -50,3 +50,9 @@ TOP_RESULTS := $(TOP_WORK)/results/asap7/trellis_det/base
 ENGINE_NETLIST := $(ENGINE_WORK)/synth/det_engine.v
 TOP_NETLIST := $(TOP_WORK)/synth/trellis_det.v
 ENGINE_ABSTRACT := $(ENGINE_WORK)/abstract
+
+# Stage keys
+# The stock flow reads its platform from PLATFORM_DIR, which a run on a kit copy sets beside KIT_DIR.
+include $(FLOW_ROOT)/flow/keys.mk
+FLOW_KEYS := $(FLOW_BUILD)/keys
+KIT_KEY_FILES = $(sort $(KIT_DIR) $(PLATFORM_DIR))

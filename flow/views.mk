@@ -30,15 +30,23 @@ define write_views
 	@ls $(4)
 endef
 
-views-engine: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_ABSTRACT)/det_engine.lef $(FLOW_SCRIPTS)/write_views.tcl
+# The shift constraints are written last, so they stand for the whole set.
+views-engine: $(ENGINE_VIEWS)/det_engine_shift.sdc
+
+$(ENGINE_VIEWS)/det_engine_shift.sdc: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_ABSTRACT)/det_engine.lef \
+  $(call engine_key,views,$(FLOW_SCRIPTS)/write_views.tcl $(ENGINE_VIEW_SDC) $(ENGINE_SHIFT_SDC),\
+  $(VIEW_CORNERS) $(value write_views))
 	$(call write_views,$(ENGINE_FLOW),$(ENGINE_RESULTS),det_engine,$(ENGINE_VIEWS),$(ENGINE_VIEW_SDC),$(ENGINE_SDC),$(ENGINE_SHIFT_SDC),$(ENGINE_ABSTRACT)/det_engine.lef)
 
 # The top's abstract is written from its routed database, as the engine's is.
-$(TOP_WORK)/abstract/trellis_det.lef: $(TOP_RESULTS)/6_final.def
+$(TOP_WORK)/abstract/trellis_det.lef: $(TOP_RESULTS)/6_final.def $(call top_key,abstract,$(FLOW_SCRIPTS)/write_abstract.tcl)
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow \
 	  ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(TOP_WORK)/abstract ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(TOP_SDC)
 
-views-top: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/abstract/trellis_det.lef $(FLOW_SCRIPTS)/write_views.tcl
+views-top: $(TOP_VIEWS)/trellis_det_shift.sdc
+
+$(TOP_VIEWS)/trellis_det_shift.sdc: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/abstract/trellis_det.lef \
+  $(call top_key,views,$(FLOW_SCRIPTS)/write_views.tcl $(TOP_SHIFT_SDC),$(VIEW_CORNERS) $(value write_views))
 	$(call write_views,$(TOP_FLOW),$(TOP_RESULTS),trellis_det,$(TOP_VIEWS),$(TOP_SDC),$(TOP_SDC),$(TOP_SHIFT_SDC),$(TOP_WORK)/abstract/trellis_det.lef)
 
 # Whole sign-off of each level, engine first

@@ -8,6 +8,9 @@ KIT_UPDATE_SOURCE ?= $(FLOW_HOME)/platforms/asap7
 KIT_UPDATE_DIR ?= $(KIT_UPDATE_ROOT)/build/kit_update
 KIT_UPDATE_THREADS ?= 2
 KIT_UPDATE_PYTHON ?= python3
+ifndef content_key
+include $(KIT_UPDATE_ROOT)/flow/keys.mk
+endif
 
 # Updated platform, for PLATFORM_DIR of the flow and the ECO
 KIT_UPDATE_PLATFORM := $(KIT_UPDATE_DIR)/asap7
@@ -19,8 +22,10 @@ KIT_UPDATE_REPORT := $(KIT_UPDATE_DIR)/kit_update_report.txt
 
 kit-update: $(KIT_UPDATE_REPORT)
 
-# The report is written last, so it stands for the whole copy.
-$(KIT_UPDATE_REPORT): $(KIT_UPDATE_SCRIPTS)/kit_update.py $(KIT_UPDATE_SOURCE)/config.mk
+# The report is written last, so it stands for the whole copy. The thread count is left out of the key, because
+# the copy is the same for any count.
+$(KIT_UPDATE_REPORT): $(call content_key,$(KIT_UPDATE_DIR)/keys/kit_update.key,$(KIT_UPDATE_SCRIPTS)/kit_update.py \
+  $(KIT_UPDATE_SOURCE),$(KIT_UPDATE_PYTHON) --kit $(KIT_UPDATE_SOURCE) --out $(KIT_UPDATE_DIR))
 	$(KIT_UPDATE_PYTHON) $(KIT_UPDATE_SCRIPTS)/kit_update.py --kit $(KIT_UPDATE_SOURCE) \
 	  --out $(KIT_UPDATE_DIR) --threads $(KIT_UPDATE_THREADS)
 	test -s $@

@@ -1,0 +1,132 @@
+# Kit-update ECO of both levels
+
+ECO_BUILD ?= $(FLOW_ROOT)/build/eco
+ECO_START_ENGINE ?= $(ENGINE_RESULTS)/6_final.odb
+ECO_START_TOP ?= $(TOP_RESULTS)/6_final.odb
+ECO_START_CHAINS ?= $(ENGINE_WORK)/chains.json
+ECO_THREADS ?= $(FLOW_THREADS)
+ECO_TABLE ?= $(FLOW_ROOT)/eco/kit_update/replacements.tsv
+ECO_SCRIPTS := $(FLOW_ROOT)/eco/scripts
+ECO_KIT := $(KIT_UPDATE_PLATFORM)
+
+# Limits of the ECO
+# Setup, hold and slew are repaired to small margins only, because every buffer and resize beyond the
+# replacements counts against the 4% budget.
+ECO_CHANGE_PERCENT ?= 4
+ECO_SETUP_MARGIN ?= 10
+ECO_HOLD_MARGIN ?= 5
+ECO_SLEW_MARGIN ?= 0
+ECO_PARTIAL_TABLE ?= 0
+
+ECO_ENGINE_WORK := $(ECO_BUILD)/det_engine
+ECO_ENGINE_RESULTS := $(ECO_ENGINE_WORK)/results/asap7/det_engine/base
+ECO_ENGINE_LOGS := $(ECO_ENGINE_WORK)/logs/asap7/det_engine/base
+ECO_ENGINE_ABSTRACT := $(ECO_ENGINE_WORK)/abstract
+ECO_TOP_WORK := $(ECO_BUILD)/trellis_det
+ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/trellis_det/base
+ECO_TOP_LOGS := $(ECO_TOP_WORK)/logs/asap7/trellis_det/base
+
+# The flow on the updated kit, with the ECO build as its own
+# FLOW_BUILD points the top's configuration at the ECO engine's views and stream.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO_THREADS) \
+  DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" $(LAYOUT_FLOW_ARGS) FLOW_BUILD=$(ECO_BUILD) \
+  PLATFORM_DIR=$(ECO_KIT) KIT_DIR=$(ECO_KIT) ECO_TABLE=$(ECO_TABLE) ECO_BANNED=$(KIT_UPDATE_BANNED) \
+  ECO_CHANGE_PERCENT=$(ECO_CHANGE_PERCENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PARTIAL_TABLE=$(ECO_PARTIAL_TABLE)
+ECO_ENGINE_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ECO_ENGINE_WORK)
+ECO_TOP_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_WORK)
+ECO_TCL := $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_procs.tcl
+
+.PHONY: eco eco-engine eco-top
+
+eco: eco-engine eco-top
+
+eco-engine: $(ECO_ENGINE_RESULTS)/6_final.gds $(ECO_ENGINE_ABSTRACT)/det_engine.lef $(ECO_ENGINE_WORK)/chains.json \
+  $(ECO_ENGINE_WORK)/banned.txt
+
+eco-top: $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_WORK)/banned.txt
+
+# Check that a run read the updated kit's wire RC and extraction rules
+define eco_check_kit
+	@grep -qF "ECO: wire RC from $(realpath $(ECO_KIT))/setRC.tcl" $(1) || \
+	  { echo "eco: $(1) does not show the updated setRC.tcl"; exit 1; }
+	@grep -qF "ECO: extraction rules $(realpath $(ECO_KIT))/rcx_patterns.rules" $(1) || \
+	  { echo "eco: $(1) does not show the updated rcx_patterns.rules"; exit 1; }
+	@echo "eco: $(1) read the updated wire RC and extraction rules"
+endef
+
+# Count the banned instances left in a final netlist
+# $(1) netlist, $(2) level, $(3) output
+define eco_count_banned
+	$(PYTHON) $(FLOW_ROOT)/eco/kit_update/count_banned.py $(1) --banned $(KIT_UPDATE_BANNED) --top $(2) > $(3)
+	@grep "^count:" $(3)
+	@if [ "$(ECO_PARTIAL_TABLE)" != 1 ] && ! grep -q "^count: 0 banned instances" $(3); then \
+	  echo "eco: banned instances left in $(1)"; exit 1; fi
+endef
+
+# Engine ECO, from the start database to 5_route.odb
+# The flow's slew stage follows, as after the first route: detailed routes around the SRAMs' pins left hold
+# buffers at 334 ps against the 320 ps limit, which only a resize timed on the extracted wire cures.
+$(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) $(ECO_TABLE) $(ECO_TCL) | $(KIT_UPDATE_REPORT)
+	mkdir -p $(ECO_ENGINE_RESULTS)
+	cp $(ECO_START_ENGINE) $(ECO_ENGINE_RESULTS)/5_eco_start.odb
+	cp $(basename $(ECO_START_ENGINE)).sdc $(ECO_ENGINE_RESULTS)/5_eco_start.sdc
+	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call eco_check_kit,$(ECO_ENGINE_LOGS)/5_eco.log)
+	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(ECO_ENGINE_RESULTS)/6_final.def: $(ECO_ENGINE_RESULTS)/5_route.odb
+	$(ECO_ENGINE_FLOW) do-finish
+
+$(ECO_ENGINE_RESULTS)/6_final.gds: $(ECO_ENGINE_RESULTS)/6_final.def
+	$(ECO_ENGINE_FLOW) do-gds
+
+$(ECO_ENGINE_WORK)/banned.txt: $(ECO_ENGINE_RESULTS)/6_final.def
+	$(call eco_count_banned,$(ECO_ENGINE_RESULTS)/6_final.v,det_engine,$@)
+
+# The scan chains keep their flops' names, so the start's chain file holds.
+$(ECO_ENGINE_WORK)/chains.json: $(ECO_START_CHAINS)
+	mkdir -p $(@D)
+	cp $< $@
+
+# Engine views on the updated kit, one corner a session
+$(ECO_ENGINE_ABSTRACT)/det_engine.lef: $(ECO_ENGINE_RESULTS)/6_final.def $(ENGINE_VIEW_SDC) \
+  $(FLOW_SCRIPTS)/write_abstract.tcl
+	$(foreach corner,slow typ fast,$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
+	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=6_final \
+	  ABSTRACT_DIR=$(ECO_ENGINE_ABSTRACT) ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(ENGINE_VIEW_SDC) &&) true
+	test -s $@
+
+$(ECO_ENGINE_ABSTRACT)/det_engine_slow.lib $(ECO_ENGINE_ABSTRACT)/det_engine_fast.lib \
+  $(ECO_ENGINE_ABSTRACT)/det_engine_typ.lib: $(ECO_ENGINE_ABSTRACT)/det_engine.lef
+
+# Top ECO on the ECO engine's views
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_TABLE) $(ECO_TCL) $(ECO_ENGINE_ABSTRACT)/det_engine.lef \
+  $(ECO_ENGINE_WORK)/chains.json | $(KIT_UPDATE_REPORT)
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(ECO_START_TOP) $(ECO_TOP_RESULTS)/5_eco_start.odb
+	cp $(basename $(ECO_START_TOP)).sdc $(ECO_TOP_RESULTS)/5_eco_start.sdc
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
+	$(call eco_check_kit,$(ECO_TOP_LOGS)/5_eco.log)
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/5_route.odb
+	$(ECO_TOP_FLOW) do-finish
+
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(ECO_ENGINE_RESULTS)/6_final.gds
+	$(ECO_TOP_FLOW) do-gds
+
+$(ECO_TOP_WORK)/banned.txt: $(ECO_TOP_RESULTS)/6_final.def
+	$(call eco_count_banned,$(ECO_TOP_RESULTS)/6_final.v,trellis_det,$@)
+
+# Routed layout reports of the ECO, setup at the slow corner and hold at the fast one
+.PHONY: eco-report
+eco-report: $(ECO_ENGINE_WORK)/reports/final/summary.txt $(ECO_TOP_WORK)/reports/final/summary.txt
+
+$(ECO_ENGINE_WORK)/reports/final/summary.txt: $(ECO_ENGINE_RESULTS)/6_final.def $(FLOW_SCRIPTS)/report_final.tcl
+	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final \
+	  FINAL_REPORT_DIR=$(ECO_ENGINE_WORK)/reports/final
+
+$(ECO_TOP_WORK)/reports/final/summary.txt: $(ECO_TOP_RESULTS)/6_final.def $(FLOW_SCRIPTS)/report_final.tcl
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final \
+	  FINAL_REPORT_DIR=$(ECO_TOP_WORK)/reports/final

@@ -4,6 +4,9 @@ include flow/flow.mk
 include flow/views.mk
 include eco/kit_update/kit_update.mk
 include scripts/checks.mk
+include eco/eco.mk
+include eco/eco_checks.mk
+include flow/handoff.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4
@@ -11,7 +14,8 @@ MUTANT_CORES ?= 12
 CHECK_BUILD := build/check
 PYTHON ?= python3
 
-.PHONY: all model model-check test test-function test-mutants test-floorplan-check test-content-keys test-flow test-early \
+.PHONY: all model model-check test test-function test-mutants test-floorplan-check test-content-keys test-eco-cases test-flow \
+  test-early \
   signoff help
 
 all: test
@@ -64,8 +68,52 @@ test-early: $(ENGINE_RESULTS)/3_3_place_gp.odb $(TOP_NETLIST)
 	  --out $(CHECK_BUILD)/det_engine.early
 	$(SIGNOFF) run signoff/trellis_det.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out $(CHECK_BUILD)/trellis_det.early
 
-test: model-check test-function test-mutants test-floorplan-check test-content-keys kit-update-test test-flow test-early
+# Cases of the ECO's table, change count, pin order file and sign-off summary
+test-eco-cases: kit-update-replacements-test eco-count-test test-pin-order
+	$(PYTHON) scripts/signoff_summary.py --summary tests/cases/signoff_summary/good/steps \
+	  --reports tests/cases/signoff_summary/good/reports --levels det_engine
+	@mkdir -p $(CHECK_BUILD)
+	! $(PYTHON) scripts/signoff_summary.py --summary tests/cases/signoff_summary/bad/steps \
+	  --reports tests/cases/signoff_summary/bad/reports --levels det_engine trellis_det > $(CHECK_BUILD)/summary_bad.log
+	grep -q "updated-count   FAIL" $(CHECK_BUILD)/summary_bad.log
+	@echo "summary cases: 2 passed, 0 failed"
 
-# Whole sign-off of both levels and the project's own checks
-signoff: signoff-top views
-	$(MAKE) --no-print-directory own-checks
+test: model-check test-function test-mutants test-floorplan-check test-content-keys kit-update-test test-eco-cases \
+  test-flow test-early
+
+# Whole sign-off of both deliveries
+# Each step leaves its verdict in build/summary, and a failed step does not stop the others, so the last lines
+# always give every verdict. The ECO configurations' runs read the original levels' layouts as their start.
+SUMMARY_DIR := build/summary
+ECO_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+
+define summary_step
+	@mkdir -p $(SUMMARY_DIR)
+	@echo "signoff: step $(1)"
+	@if $(2); then echo "$(1) pass" > $(SUMMARY_DIR)/$(1).txt; else echo "$(1) FAIL" > $(SUMMARY_DIR)/$(1).txt; fi
+endef
+
+.PHONY: signoff signoff-original signoff-updated signoff-summary
+
+signoff:
+	rm -rf $(SUMMARY_DIR)
+	$(MAKE) --no-print-directory signoff-original
+	$(MAKE) --no-print-directory signoff-updated
+	$(MAKE) --no-print-directory signoff-summary
+
+signoff-original:
+	$(call summary_step,original-build,$(MAKE) --no-print-directory route-engine abstract-engine route-top views handoff-original)
+	$(call summary_step,original-det_engine,$(SIGNOFF) run signoff/det_engine.toml -j $(SIGNOFF_JOBS))
+	$(call summary_step,original-trellis_det,$(SIGNOFF) run signoff/trellis_det.toml -j $(SIGNOFF_JOBS))
+	$(call summary_step,original-own-checks,$(MAKE) --no-print-directory -k own-checks)
+
+signoff-updated:
+	$(call summary_step,updated-build,$(MAKE) --no-print-directory eco eco-report handoff-updated)
+	$(call summary_step,updated-count,$(MAKE) --no-print-directory -k eco-count)
+	$(call summary_step,updated-det_engine,$(SIGNOFF) run signoff/det_engine_eco.toml -j $(ECO_SIGNOFF_JOBS))
+	$(call summary_step,updated-trellis_det,$(SIGNOFF) run signoff/trellis_det_eco.toml -j $(ECO_SIGNOFF_JOBS))
+	$(call summary_step,updated-own-checks,$(MAKE) --no-print-directory -k eco-own-checks)
+
+signoff-summary:
+	$(PYTHON) scripts/signoff_summary.py --summary $(SUMMARY_DIR) --reports build/signoff \
+	  --levels det_engine trellis_det det_engine_eco trellis_det_eco

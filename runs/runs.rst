@@ -138,3 +138,23 @@ the cause and the fix of each run that decided something.
      - none
      - 0 judged markers
      - 2,744 um\ :sup:`2` (18,227 cells) and 8 engines
+   * - third whole sign-off (``runs/third_signoff.rst``)
+     - 4217ad4
+     - det_engine
+     - GDS after the slew ECO, SIGNOFF PASS
+     - +120.6 ps
+     - 0
+     - +16.9 ps (FF)
+     - none
+     - 0 judged markers
+     - 5,512 um\ :sup:`2` (39,167 cells)
+   * - third whole sign-off (``runs/third_signoff.rst``)
+     - 4217ad4
+     - trellis_det
+     - GDS after the slew ECO, SIGNOFF PASS
+     - +104.4 ps (flat +114.9 ps)
+     - 0
+     - +7.9 ps (FF, flat +7.9 ps)
+     - none
+     - 0 judged markers
+     - 3,112 um\ :sup:`2` (22,808 cells) and 8 engines

@@ -37,6 +37,16 @@ ECO_ENGINE_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ECO_ENG
 ECO_TOP_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_WORK)
 ECO_TCL := $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_procs.tcl
 
+# Content keys of the ECO's stages, as flow/flow.mk keys the flow's: the level's settings and constraints, the
+# stock flow, the updated kit copy and the ECO's command line, with each stage's own scripts and inputs
+ECO_KEYS := $(ECO_BUILD)/keys
+ECO_ENGINE_KEY_FILES = $(ENGINE_CONFIG) $(FLOW_ROOT)/flow/common.mk $(ENGINE_SDC) $(SDC_HELPER_DIR)/sdc.tcl \
+  $(FLOW_SCRIPTS)/wire_rc.tcl $(KIT_UPDATE_REPORT) $(STOCK_FLOW_FILES)
+ECO_TOP_KEY_FILES = $(TOP_CONFIG) $(FLOW_ROOT)/flow/common.mk $(TOP_SDC) $(SDC_HELPER_DIR)/sdc.tcl \
+  $(FLOW_SCRIPTS)/wire_rc.tcl $(KIT_UPDATE_REPORT) $(STOCK_FLOW_FILES)
+eco_engine_key = $(call content_key,$(ECO_KEYS)/det_engine_$(1).key,$(ECO_ENGINE_KEY_FILES) $(2),$(ECO_ENGINE_FLOW) $(3))
+eco_top_key = $(call content_key,$(ECO_KEYS)/trellis_det_$(1).key,$(ECO_TOP_KEY_FILES) $(2),$(ECO_TOP_FLOW) $(3))
+
 .PHONY: eco eco-engine eco-top
 
 eco: eco-engine eco-top
@@ -67,7 +77,8 @@ endef
 # Engine ECO, from the start database to 5_route.odb
 # The flow's slew stage follows, as after the first route: detailed routes around the SRAMs' pins left hold
 # buffers at 334 ps against the 320 ps limit, which only a resize timed on the extracted wire cures.
-$(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) $(ECO_TABLE) $(ECO_TCL) | $(KIT_UPDATE_REPORT)
+$(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) \
+  $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_ENGINE_RESULTS)
 	cp $(ECO_START_ENGINE) $(ECO_ENGINE_RESULTS)/5_eco_start.odb
 	cp $(basename $(ECO_START_ENGINE)).sdc $(ECO_ENGINE_RESULTS)/5_eco_start.sdc
@@ -75,10 +86,10 @@ $(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) $(ECO_TABLE) $(ECO_TCL) |
 	$(call eco_check_kit,$(ECO_ENGINE_LOGS)/5_eco.log)
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(ECO_ENGINE_RESULTS)/6_final.def: $(ECO_ENGINE_RESULTS)/5_route.odb
+$(ECO_ENGINE_RESULTS)/6_final.def: $(ECO_ENGINE_RESULTS)/5_route.odb $(call eco_engine_key,6_final)
 	$(ECO_ENGINE_FLOW) do-finish
 
-$(ECO_ENGINE_RESULTS)/6_final.gds: $(ECO_ENGINE_RESULTS)/6_final.def
+$(ECO_ENGINE_RESULTS)/6_final.gds: $(ECO_ENGINE_RESULTS)/6_final.def $(call eco_engine_key,6_final_gds)
 	$(ECO_ENGINE_FLOW) do-gds
 
 $(ECO_ENGINE_WORK)/banned.txt: $(ECO_ENGINE_RESULTS)/6_final.def
@@ -90,8 +101,8 @@ $(ECO_ENGINE_WORK)/chains.json: $(ECO_START_CHAINS)
 	cp $< $@
 
 # Engine views on the updated kit, one corner a session
-$(ECO_ENGINE_ABSTRACT)/det_engine.lef: $(ECO_ENGINE_RESULTS)/6_final.def $(ENGINE_VIEW_SDC) \
-  $(FLOW_SCRIPTS)/write_abstract.tcl
+$(ECO_ENGINE_ABSTRACT)/det_engine.lef: $(ECO_ENGINE_RESULTS)/6_final.def \
+  $(call eco_engine_key,abstract,$(ENGINE_VIEW_SDC) $(FLOW_SCRIPTS)/write_abstract.tcl)
 	$(foreach corner,slow typ fast,$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl \
 	  RUN_LOG_NAME_STEM=abstract_$(corner) CORNERS=$(corner) ABSTRACT_SOURCE=6_final \
 	  ABSTRACT_DIR=$(ECO_ENGINE_ABSTRACT) ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(ENGINE_VIEW_SDC) &&) true
@@ -101,8 +112,8 @@ $(ECO_ENGINE_ABSTRACT)/det_engine_slow.lib $(ECO_ENGINE_ABSTRACT)/det_engine_fas
   $(ECO_ENGINE_ABSTRACT)/det_engine_typ.lib: $(ECO_ENGINE_ABSTRACT)/det_engine.lef
 
 # Top ECO on the ECO engine's views
-$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_TABLE) $(ECO_TCL) $(ECO_ENGINE_ABSTRACT)/det_engine.lef \
-  $(ECO_ENGINE_WORK)/chains.json | $(KIT_UPDATE_REPORT)
+$(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_ENGINE_ABSTRACT)/det_engine.lef $(ECO_ENGINE_WORK)/chains.json \
+  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_START_TOP) $(ECO_TOP_RESULTS)/5_eco_start.odb
 	cp $(basename $(ECO_START_TOP)).sdc $(ECO_TOP_RESULTS)/5_eco_start.sdc
@@ -110,10 +121,10 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_TABLE) $(ECO_TCL) $(ECO_E
 	$(call eco_check_kit,$(ECO_TOP_LOGS)/5_eco.log)
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-$(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/5_route.odb
+$(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/5_route.odb $(call eco_top_key,6_final)
 	$(ECO_TOP_FLOW) do-finish
 
-$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(ECO_ENGINE_RESULTS)/6_final.gds
+$(ECO_TOP_RESULTS)/6_final.gds: $(ECO_TOP_RESULTS)/6_final.def $(ECO_ENGINE_RESULTS)/6_final.gds $(call eco_top_key,6_final_gds)
 	$(ECO_TOP_FLOW) do-gds
 
 $(ECO_TOP_WORK)/banned.txt: $(ECO_TOP_RESULTS)/6_final.def
@@ -123,10 +134,12 @@ $(ECO_TOP_WORK)/banned.txt: $(ECO_TOP_RESULTS)/6_final.def
 .PHONY: eco-report
 eco-report: $(ECO_ENGINE_WORK)/reports/final/summary.txt $(ECO_TOP_WORK)/reports/final/summary.txt
 
-$(ECO_ENGINE_WORK)/reports/final/summary.txt: $(ECO_ENGINE_RESULTS)/6_final.def $(FLOW_SCRIPTS)/report_final.tcl
+$(ECO_ENGINE_WORK)/reports/final/summary.txt: $(ECO_ENGINE_RESULTS)/6_final.def \
+  $(call eco_engine_key,report_final,$(FLOW_SCRIPTS)/report_final.tcl)
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final \
 	  FINAL_REPORT_DIR=$(ECO_ENGINE_WORK)/reports/final
 
-$(ECO_TOP_WORK)/reports/final/summary.txt: $(ECO_TOP_RESULTS)/6_final.def $(FLOW_SCRIPTS)/report_final.tcl
+$(ECO_TOP_WORK)/reports/final/summary.txt: $(ECO_TOP_RESULTS)/6_final.def \
+  $(call eco_top_key,report_final,$(FLOW_SCRIPTS)/report_final.tcl)
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final \
 	  FINAL_REPORT_DIR=$(ECO_TOP_WORK)/reports/final

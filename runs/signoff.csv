@@ -41,3 +41,17 @@ trellis_det,setup_slack_ns,0.104408
 trellis_det,synth_cells,8848
 trellis_det,timed_endpoints,22714
 trellis_det,wire_length_um,421895
+trellis_det_eco,bench_pass_cycles,4767
+trellis_det_eco,cell_area_um2,3195.06
+trellis_det_eco,core_area_um2,206229
+trellis_det_eco,die_area_um2,216182
+trellis_det_eco,excepted_endpoints,440
+trellis_det_eco,exceptions,18
+trellis_det_eco,hold_slack_ns,0.007879
+trellis_det_eco,max_delays_ns,1.176
+trellis_det_eco,period_ns,1.176
+trellis_det_eco,power_mw,394.39
+trellis_det_eco,setup_slack_ns,0.027002
+trellis_det_eco,synth_cells,8848
+trellis_det_eco,timed_endpoints,22714
+trellis_det_eco,wire_length_um,427389

@@ -214,9 +214,38 @@ multi-bit flip-flop views. The TT and FF entries follow the same pattern, and th
 own entries. At FF the RVT pattern must be written out by name, because the kit holds the SIMPLE
 RVT FF library twice (``_211120`` is a link to ``_250407``).
 
+Replacement table
+-----------------
+
+``replacements.tsv`` gives each banned cell the cells that replace one instance of it. It is written by
+``replacements.py`` from the copy's Liberty files and committed; ``make kit-update-replacements`` writes it again
+into the build folder and fails if it differs from the committed one. Each row is one of two kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used for
+     - What the ECO does
+   * - ``swap``
+     - an SLVT cell below x2 whose LVT twin has the same footprint, pins and function (28 cells)
+     - changes the instance's master in place
+   * - ``rebuild``
+     - every other banned cell (287 cells)
+     - removes the instance and places the listed cells in its stead, named ``<instance>_kit<index>``, with
+       internal nets ``<instance>_kitn<k>``
+
+A rebuild uses cells of the banned cell's own flavour (LVT for an SLVT cell below x2), at most two logic levels,
+an output cell of at least the banned cell's drive, and no cell that the layout keeps out of repairs. Of the
+structures that meet this, the one with the least area is taken. ``check_replacements.py`` proves every row equal to
+its banned cell by an exhaustive truth table over the cell's inputs, and the stored bit for flip-flops and latches,
+and checks that every banned cell in the given netlists has a row. ``make kit-update-replacements-test`` runs it on
+the committed table and on faulty tables in ``tests/cases/kit_update_replacements``, which must fail.
+
 Limitations
 -----------
 
 The update has been applied to the installed kit and checked, and it has been tried on the first routed
-databases of both levels (the run record on the kit update trial). The sign-off configuration above has only been
-read by ``signoff validate``, not run.
+databases of both levels (the run record on the kit update trial). The ECO configurations
+``signoff/det_engine_eco.toml`` and ``signoff/trellis_det_eco.toml`` use the entries above, and their whole runs
+passed (the run record of the kit update ECO).

@@ -12,8 +12,8 @@ specification*.
 Deliveries
 ----------
 
-The block is delivered twice, once for each kit. The original delivery is built on the installed ASAP7 kit and is
-the one that has been signed off. The updated delivery is the ECO of the same layouts on the late kit release,
+The block is delivered twice, once for each kit, and both deliveries of release 1.0 are signed off. The original
+delivery is built on the installed ASAP7 kit. The updated delivery is the ECO of the same layouts on the late kit release,
 which bans SLVT cells below x2 drive and AO and OA gates with more than three inputs, and raises M1 to M7 wire
 capacitance by 10%. The updated views are written with the updated kit's libraries and extraction rules, so you
 must use them only with that kit, and the original views only with the installed kit.
@@ -99,9 +99,8 @@ supply pins are the M9 straps of the top and the M5 straps of the engine, and th
      - M5
      - ``scan_in[e]`` and ``scan_out[e]`` of engine e's chain
 
-Note that the ends of chains 0 to 7 are being moved from the south centre to the die edge beside their engines.
-The layouts signed off on 2026-12-23 still have all scan pins at the south centre, so take the positions from the
-pin order file of the delivery that you use. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal pins
+Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.0
+have the same pins. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal pins
 all lie on its south edge, on M5, and face the spine in both rows.
 
 Clock
@@ -124,24 +123,29 @@ with every rebuild, and the release states its value at each corner.
 
    * - Figure
      - Limit
-     - Measured (refreshed at release)
+     - Original delivery
+     - Updated delivery
    * - insertion delay, earliest sink
      -
-     - 423.9 ps
+     - 414.5 ps
+     - 427.4 ps
    * - insertion delay, latest sink
      - 595 ps
-     - 495.5 ps (an SRAM clock pin in engine 5)
+     - 506.0 ps
+     - 518.4 ps
    * - skew across the block
      - 100 ps
-     - 71.6 ps
+     - 91.5 ps
+     - 91.0 ps
    * - insertion delay of ``reg_clk``
      -
-     - 69.6 to 72.0 ps
+     - 68.5 to 71.2 ps
+     - 69.5 to 72.3 ps
 
-The measured figures come from the flat clock tree check of ``make own-checks`` on the layouts of commit defd4af,
-which were signed off on 2026-12-23 (the run record *Second whole sign-off runs*). The check writes them to
-``build/checks/flat_timing/figures_SS.txt``. The insertion delay of 595 ps is shared as 280 ps from the top's pin to
-each engine pin, 260 ps inside an engine and 55 ps held back for the kit update's wire capacitance.
+The figures come from the flat clock tree check of ``make own-checks`` and ``make eco-own-checks`` on the layouts of
+release 1.0 (the run records *Third whole sign-off runs, original kit* and *Kit update ECO*). The checks write them
+to ``figures_SS.txt`` of their flat timing folders. The insertion delay of 595 ps is shared as 280 ps from the top's
+pin to each engine pin, 260 ps inside an engine and 55 ps held back for the kit update's wire capacitance.
 
 Port timing
 -----------
@@ -225,7 +229,7 @@ ports. Top chain e (0 to 7) is in the ``clk`` domain, enters engine e's four cha
 register port's flops on ``reg_clk``. Every flip-flop is a scan flip-flop except the reset synchronizers, and every
 clock gate's test enable is tied to ``scan_en``.
 
-.. list-table:: Chains (refreshed at release)
+.. list-table:: Chains
    :header-rows: 1
 
    * - Chain
@@ -281,28 +285,28 @@ The block takes 3% of the supply as static drop on each rail, from the bump cont
 shares this as 0.5% inside the engine and 2.5% in the top. Drop in the package and in your grid above the bumps is
 outside this share.
 
-.. list-table:: Static drop and power (refreshed at release)
+.. list-table:: Static drop at release 1.0, VDD and VSS
    :header-rows: 1
 
    * - Figure
      - Limit
-     - VDD
-     - VSS
+     - Original delivery
+     - Updated delivery
    * - engine
      - 0.5%
-     - 0.17%
-     - 0.17%
+     - 0.16%, 0.17%
+     - 0.18%, 0.19%
    * - top, with the engines fed through it
      - 2.5%
-     - 1.84%
-     - 1.38%
+     - 1.84%, 1.39%
+     - 1.90%, 1.43%
    * - engine and top summed
      - 3%
-     - 2.01%
-     - 1.56%
+     - 2.00%, 1.56%
+     - 2.07%, 1.61%
 
-The figures are those of the sign-off runs of 2026-12-23 (engine 09:40, top 10:45) and of ``make own-checks`` on the
-same layouts. The block draws 382 mW at TT on the workload test of the top's sign-off run.
+The figures are those of the whole sign-off runs of release 1.0 and of the own checks on the same layouts. The block
+draws 382 mW (original) and 394 mW (updated) at TT on the workload test of the top's sign-off run.
 
 Routing layers and keep-outs
 ----------------------------
@@ -330,16 +334,16 @@ edge pins and its M9 straps. Inside the block the top's rows stop 1 um short of 
 What is not signed off
 ----------------------
 
-*This section is completed at release.*
+Both deliveries of release 1.0 are signed off at both levels: each of the four sign-off runs with ``--release``
+ended SIGNOFF PASS, and the project's own checks pass on both deliveries. What you should know beyond that:
 
-Known now:
-
-- The original delivery is signed off at both levels (SIGNOFF PASS in both sign-off runs of 2026-12-23). Its
-  layouts are being rebuilt with larger hold margins and with the ends of chains 0 to 7 moved to the die edge,
-  so its views and pin positions will change.
-- The top keeps +53.3 ps of setup slack at SS, under the 60 ps kept for the kit update, on the path from
-  ``scan_in[4]`` in the functional mode. Hold at FF is thin (+2.8 ps at the top, +0.8 ps in the flat check).
-- The updated delivery does not exist yet. Its ECO is in progress and has no sign-off run.
+- The kit update used up the setup slack kept for it. The updated delivery keeps +18.3 ps at SS in the engine and
+  +27.0 ps in the top, against +120.6 ps and +104.4 ps in the original delivery.
+- Hold at FF is +7.9 ps at the top in both deliveries, on a scan input between two boundary registers.
 - No test patterns and no fault coverage are delivered. Only the shift through every chain is checked.
-- Three control mutants survive in the function checks, two at the top and one in the engine, and none is proved
-  equivalent. They are listed in *Chat-DET trellis detector*, section What is open.
+- Paths that touch an SRAM are timed with the kit's typical-only SRAM views at every corner, so their figures are
+  estimates.
+- The top's timing views are written in the functional mode and have no ``scan_en`` arcs, and the writer drops the
+  crossing exceptions, so the views can be tighter than the block.
+- Two control mutants survive in the top's function checks. Neither can reach the top's ports, and the engine's
+  bench catches both changes.

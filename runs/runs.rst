@@ -158,3 +158,33 @@ the cause and the fix of each run that decided something.
      - none
      - 0 judged markers
      - 3,112 um\ :sup:`2` (22,808 cells) and 8 engines
+   * - kit-update ECO (``runs/kit_update_eco.rst``)
+     - 2c3688b
+     - det_engine
+     - ECO on the third runs' database, GDS, SIGNOFF PASS
+     - +18.3 ps
+     - 0
+     - +17.3 ps (FF)
+     - none
+     - 0 judged markers
+     - 6,354 um\ :sup:`2` (53,268 cells), 0.52% changed beyond the replacements
+   * - kit-update ECO (``runs/kit_update_eco.rst``)
+     - 2c3688b
+     - trellis_det
+     - ECO on the third runs' database, GDS, SIGNOFF PASS
+     - +27.0 ps (flat +18.3 ps)
+     - 0
+     - +7.9 ps (FF, flat +7.9 ps)
+     - none
+     - 0 judged markers
+     - 3,195 um\ :sup:`2` (24,139 cells) and 8 ECO engines, none changed beyond the replacements
+   * - release 1.0 (``runs/release.rst``)
+     - a09a738
+     - all four levels
+     - sign-off with ``--release``, SIGNOFF PASS at each
+     - as above
+     - 0
+     - as above
+     - none
+     - 0 judged markers
+     - as above

@@ -3,8 +3,8 @@ Third whole sign-off runs, original kit
 
 These runs close the original kit before the kit update's ECO starts from its databases. Both levels were rebuilt
 by the flow of commit 4217ad4 (RTL of commit 02c4a74), and the sign-off command was run whole on each with
-``--record``: the engine run started at 15:50 and the top run at 15:58 on 2026-12-23. ``make own-checks`` ran on
-the same layouts at 16:55. These databases are the start of the ECO (``runs/kit_update_eco.rst``).
+``--record``: the engine run ended at 15:56 and the top run at 16:35 on 2026-12-23. ``make own-checks`` ran on
+the same layouts and ended at 16:39. These databases are the start of the ECO (``runs/kit_update_eco.rst``).
 
 Setup reserve
 -------------

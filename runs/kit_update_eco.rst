@@ -1,0 +1,194 @@
+Kit update ECO
+==============
+
+The kit update was closed as an ECO on the routed databases of the third sign-off runs (``runs/third_signoff.rst``,
+flow of commit 4217ad4), the engine first and then the top on the ECO engine's views. The stage is
+``eco/scripts/eco.tcl`` (run by ``make eco``), on the updated kit that ``make kit-update`` writes. The layouts
+below are those of commit 2c3688b (ECO scripts) with the replacement table of commit 3a92140, built at 16:36 on
+2026-12-23.
+
+How a banned instance is replaced
+---------------------------------
+
+``eco/kit_update/replacements.tsv`` gives each of the kit's 315 banned cells one replacement, generated from the
+Liberty functions and proved equal to the cell by an exhaustive truth table (``make kit-update-replacements-test``).
+An SLVT cell below x2 whose LVT twin has the same footprint and pins is swapped in place (28 rows). Every other
+banned cell is rebuilt from at most two levels of allowed cells of its own flavour (287 rows), least area first,
+with an output cell of at least the banned cell's drive. The new cells are placed at the banned instance's place
+and legalized into the free sites near it with every unchanged cell locked.
+
+.. list-table:: Banned instances of the start databases, most used types
+   :header-rows: 1
+
+   * - Cell
+     - det_engine
+     - trellis_det
+     - Replacement
+   * - AO32x1 (RVT)
+     - 4,243
+     - 242
+     - AND3x1 + AO21x1
+   * - OA332x1 (RVT)
+     - 1,020
+     - 246
+     - OR2x2 + OR3x1 + OR3x1 + AND3x1
+   * - AO22x1 (RVT)
+     - 716
+     - 0
+     - AND2x2 + AO21x1
+   * - AO332x1 (RVT)
+     - 541
+     - 0
+     - AND2x2 + AND3x1 + AND3x1 + OR3x1
+   * - INVx1 (SLVT)
+     - 472
+     - 16
+     - INVx1 (LVT), in place
+   * - AO221x1 (RVT)
+     - 447
+     - 0
+     - AND2x2 + AND2x2 + OR3x1
+   * - AO32x1 (LVT)
+     - 328
+     - 22
+     - AND3x1 + AO21x1 (LVT)
+   * - OA211x2 (RVT)
+     - 227
+     - 68
+     - OR2x2 + AND3x2
+   * - AO33x2 (RVT)
+     - 187
+     - 0
+     - AND3x1 + AND3x1 + OR2x2
+   * - FAx1 (SLVT)
+     - 118
+     - 0
+     - FAx1 (LVT), in place
+   * - All types
+     - 9,753
+     - 781
+     -
+
+The room came from the free sites. 36% of the engine's sites were free once the fill was removed, and 83% of its
+banned instances had 30 to 50% of the sites within 5 um free. The replacements added 843 um\ :sup:`2` of cell area
+to the engine and about 83 um\ :sup:`2` to the top, and the largest displacement of a new cell was under 8 um.
+
+Changes beyond the replacements
+-------------------------------
+
+``eco/count_changes.py`` compares each ECO layout with its start (``make eco-count``). Fill, decap and tap cells are
+not counted, because they are inserted again after every placement change. Outline, pins and every macro's place
+and orientation are unchanged at both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Start instances
+     - Replaced
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Changed, share
+   * - det_engine
+     - 39,172
+     - 9,753 (657 swapped, 9,096 rebuilt into 23,179 cells)
+     - 18
+     - 0
+     - 167
+     - 59
+     - 203, 0.52% (limit 4%)
+   * - trellis_det
+     - 22,816
+     - 781 (60 swapped, 721 rebuilt into 2,052 cells)
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0, 0% (limit 4%)
+
+The engine's 18 added cells are setup buffers and its resized cells are upsized drivers on the LLR paths; some
+resized cells were also moved by their legalization. The top needed no repair at all.
+
+What failed on the way
+----------------------
+
+The engine lost 282 ps of setup slack when the banned cells were first rebuilt, from +102.9 ps on the updated wires
+to -178.7 ps. The failing class was not the add-compare-select loop but the LLR unit: from ``u_llr.partial`` to
+``u_llr.llr`` about twelve chained AO332, OA332 and AO32 gates, each rebuilt as two cell levels, feed a nine-stage
+carry chain whose SLVT full adders became LVT. The attempts, each judged on global routes and then on the routed
+result:
+
+- One repair pass on global-route timing closed the engine at +20.9 ps with 1,282 changes, but at the top the
+  global routes read about 90 ps pessimistic, and design repair added about 375 buffers over the engines that no
+  limit asked for. The top came to 1,926 changes, and the stage refused it.
+- A faster structure for late gates (NAND of NANDs and NOR of NORs at x1) was slower (-280 ps against -196 ps) and
+  was dropped.
+- Touched nets on global routes, untouched nets on their extracted wires, and design repair only where a limit is
+  broken. This fixed the top, but one setup pass at the engine stopped at -23.9 ps and the routed result (-15.8 ps)
+  was refused.
+- The last version sizes the replacement cells first (which is part of the replacement and counts nothing: -178.7
+  to -76.5 ps), runs up to three setup rounds while they gain (+0.3 ps, 195 changes), routes, and repairs once
+  more on the extracted wires (-5.4 to +6.6 ps, 197 changes). The flow's slew stage then fixes the few drivers that
+  detailed routing took over the slew limit.
+
+Before and after
+----------------
+
+The original figures come from the third whole runs and ``make own-checks`` on them; the updated ones from the
+ECO levels' first whole runs (both SIGNOFF PASS, recorded with ``--record``) and
+``make eco-own-checks`` on 2026-12-23. Flat figures time all eight engine copies inside the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Original kit
+     - Updated kit, ECO
+   * - Engine setup at SS / hold at FF
+     - +120.6 ps / +16.9 ps
+     - +18.3 ps / +17.3 ps
+   * - Top setup at SS, functional and shift / hold at FF
+     - +104.4 ps, +532.3 ps / +7.9 ps
+     - +27.0 ps, +437.3 ps / +7.9 ps
+   * - Flat setup at SS / hold at FF
+     - +114.9 ps / +7.9 ps
+     - +18.3 ps / +7.9 ps
+   * - Flat insertion and skew of ``clk`` at SS
+     - 506.0 ps, 91.5 ps
+     - 518.4 ps, 91.0 ps
+   * - Static drop, engine / top / summed (VDD)
+     - 0.16% / 1.84% / 2.00%
+     - 0.18% / 1.90% / 2.07%
+   * - SLVT share, all cells
+     - 3.1%
+     - 1.2%
+   * - DRC markers judged, both levels
+     - 0
+     - 0
+   * - Cell area, engine / top
+     - 5,512 / 3,112 um\ :sup:`2`
+     - 6,354 / 3,195 um\ :sup:`2`
+   * - Power at TT, engine / top with eight engines
+     - 47.3 / 382.1 mW
+     - 48.8 / 394.4 mW
+   * - Extracted wire capacitance of the top
+     - 75.5 pF
+     - 84.4 pF
+
+The 60 ps of setup slack kept for the update were spent and more: the engine lost 102 ps, most of it on the LLR
+paths above, and the top 77 ps on ``ext_ready`` into the extrinsic link's output registers, where the port's two
+hold buffers, a rebuilt AO22 and the heavier wires meet. Both still meet the limit. The sign-off command's
+``frozen`` check, with ports, pins, pin order, outline and clock tree kept, passed at both levels; its figures at
+the top were 2,052 cells added, 721 removed, 60 resized and 3 moved, which are the replacements alone.
+
+Not run or open
+---------------
+
+- The sign-off command counts the replacements with the other changes and does not read the kit's dont_use
+  marks, so the banned count and the 4% bar rest on ``eco/count_changes.py`` alone, which ``make signoff`` runs.
+- The ECO's own slew stage upsized a few drivers after detailed routing; they appear in the count from the
+  databases, not in the stage's own change file.
+- Hand-off views of the updated delivery were written with the updated kit (``make handoff-updated``); they were
+  checked to be present and not empty, not compared with anything.

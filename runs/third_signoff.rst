@@ -44,7 +44,8 @@ now times each input on its own and agrees with the engine's own run on every en
 The engine's hold repair margin went from 10 to 20 ps, because a 10 ps repair came out of detailed routing at
 8.1 ps. The top's went from 10 to 30 ps: a 15 ps repair left 1.4 ps on a scan input between two boundary registers
 behind different clock gates, whose routed branches came out 14 ps apart from their estimate. The specification
-states both margins and their reasons.
+states both margins and their reasons. The top's hold buffers went from 2,178 to 6,695, most of them on scan inputs
+between neighbouring flops, and its cell area from 2,744 to 3,112 um\ :sup:`2`.
 
 The flat check also failed to notice a SPEF that left nets without parasitics. It now compares every SPEF with its
 netlist and fails on any loaded net without parasitics; two new cases (a cut SPEF and a SPEF of the other level)

@@ -26,6 +26,7 @@ help:
 	@echo "make place-engine, make place-top   the layout through placement"
 	@echo "make views        hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make signoff      every level to GDS, the sign-off command on each, then the project's own checks"
+	@echo "                  (SIGNOFF_FLAGS=--release gives each level's run the release bars)"
 
 # Reference model and vectors
 model:
@@ -84,8 +85,10 @@ test: model-check test-function test-mutants test-floorplan-check test-content-k
 # Whole sign-off of both deliveries
 # Each step leaves its verdict in build/summary, and a failed step does not stop the others, so the last lines
 # always give every verdict. The ECO configurations' runs read the original levels' layouts as their start.
+# SIGNOFF_FLAGS=--release makes each level's run a release run.
 SUMMARY_DIR := build/summary
 ECO_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+SIGNOFF_FLAGS ?=
 
 define summary_step
 	@mkdir -p $(SUMMARY_DIR)
@@ -103,15 +106,15 @@ signoff:
 
 signoff-original:
 	$(call summary_step,original-build,$(MAKE) --no-print-directory route-engine abstract-engine route-top views handoff-original)
-	$(call summary_step,original-det_engine,$(SIGNOFF) run signoff/det_engine.toml -j $(SIGNOFF_JOBS))
-	$(call summary_step,original-trellis_det,$(SIGNOFF) run signoff/trellis_det.toml -j $(SIGNOFF_JOBS))
+	$(call summary_step,original-det_engine,$(SIGNOFF) run signoff/det_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call summary_step,original-trellis_det,$(SIGNOFF) run signoff/trellis_det.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call summary_step,original-own-checks,$(MAKE) --no-print-directory -k own-checks)
 
 signoff-updated:
 	$(call summary_step,updated-build,$(MAKE) --no-print-directory eco eco-report handoff-updated)
 	$(call summary_step,updated-count,$(MAKE) --no-print-directory -k eco-count)
-	$(call summary_step,updated-det_engine,$(SIGNOFF) run signoff/det_engine_eco.toml -j $(ECO_SIGNOFF_JOBS))
-	$(call summary_step,updated-trellis_det,$(SIGNOFF) run signoff/trellis_det_eco.toml -j $(ECO_SIGNOFF_JOBS))
+	$(call summary_step,updated-det_engine,$(SIGNOFF) run signoff/det_engine_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
+	$(call summary_step,updated-trellis_det,$(SIGNOFF) run signoff/trellis_det_eco.toml -j $(ECO_SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call summary_step,updated-own-checks,$(MAKE) --no-print-directory -k eco-own-checks)
 
 signoff-summary:

@@ -56,6 +56,10 @@ $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb \
   $(call engine_key,3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl)
 	$(ENGINE_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# The scan stitch in global placement writes the chain file.
+$(ENGINE_WORK)/chains.json: $(ENGINE_RESULTS)/3_3_place_gp.odb
+	test -s $@
+
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(call engine_key,3_place)
 	$(ENGINE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -77,6 +81,10 @@ $(ENGINE_RESULTS)/6_final.def: $(ENGINE_RESULTS)/5_route.odb $(call engine_key,6
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.def $(call engine_key,6_final_gds)
 	$(ENGINE_FLOW) do-gds
+
+# The finishing step writes the database with the DEF; the ECO starts from it.
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/6_final.def
+	test -s $@
 
 cts-engine: $(ENGINE_RESULTS)/4_cts.odb
 grt-engine: $(ENGINE_RESULTS)/5_1_grt.odb
@@ -152,6 +160,9 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(ENGINE_WORK)/c
   $(call top_key,3_3_place_gp,$(FLOW_SCRIPTS)/scan_stitch.tcl)
 	$(TOP_FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+$(TOP_WORK)/chains.json: $(TOP_RESULTS)/3_3_place_gp.odb
+	test -s $@
+
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call top_key,3_place)
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
@@ -173,6 +184,9 @@ $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(call top_key,6_final,$(
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.def $(ENGINE_RESULTS)/6_final.gds $(call top_key,6_final_gds)
 	$(TOP_FLOW) do-gds
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.def
+	test -s $@
 
 cts-top: $(TOP_RESULTS)/4_cts.odb
 grt-top: $(TOP_RESULTS)/5_1_grt.odb

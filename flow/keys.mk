@@ -17,10 +17,13 @@ key_text = $(subst #,\#,$(subst $$,$$$$,$(strip $(subst $(MAKE),make,$(1)))))
 # The key is checked even under make -n, so that a dry run shows what a real run would redo. A key written for
 # the first time is dated by its newest input, or 1970 with KEY_ADOPT=1, which keeps the results of a build
 # folder that had no keys yet.
+# The inputs are the key's prerequisites, so that a file that a rule writes, such as the updated kit's report, is
+# written before the key reads it. In a dry run that rule is only printed, so an input that is not there yet is
+# taken as changed: the stage is shown as redone and no key is written.
 define key_rule
-$(1): FORCE
+$(1): FORCE $(2)
 	+@$(KEY_PYTHON) $(KEY_ROOT)/scripts/content_key.py --key $$@ --root $(KEY_ROOT) $$(if $$(KEY_ADOPT),--adopt) \
-	  $$(KEY_FILES)
+	  $$(if $$(findstring n,$$(firstword -$$(MAKEFLAGS))),--dry-run) $$(KEY_FILES)
 $(1): KEY_FILES := $(call key_text,$(2))
 $(1): export KEY_VALUES := $(call key_text,$(3))
 .PHONY: FORCE

@@ -19,8 +19,9 @@ def fail(message):
     sys.exit(1)
 
 
-def listed_files(inputs, key):
+def listed_files(inputs, key, dry_run):
     files = []
+    missing = []
     for name in inputs:
         path = Path(name)
         if path.is_dir():
@@ -30,9 +31,11 @@ def listed_files(inputs, key):
                 files += [Path(folder) / n for n in sorted(names) if not n.startswith(".") and not n.endswith(".pyc")]
         elif path.is_file():
             files.append(path)
+        elif dry_run:
+            missing.append(name)
         else:
             fail(f"{key.name}: input {name} not found")
-    return files
+    return files, missing
 
 
 def file_hash(path, stat, cache, cached):
@@ -61,6 +64,8 @@ def main():
     parser.add_argument("--key", required=True, type=Path, help="key file")
     parser.add_argument("--root", required=True, help="project folder, written as . in the key")
     parser.add_argument("--adopt", action="store_true", help="date a new key 1970, to keep the results already built")
+    parser.add_argument("--dry-run", action="store_true",
+                        help="make -n: an input that a rule has still to write counts as changed, and no key is written")
     parser.add_argument("inputs", nargs="*", help="files and folders that the stage reads")
     args = parser.parse_args()
 
@@ -73,6 +78,13 @@ def main():
     def local(text):
         return text.replace(root, "./")
 
+    # An input that is not there yet stands for a stage that make -n only printed
+    files, missing = listed_files(args.inputs, args.key, args.dry_run)
+    if missing:
+        shown = ", ".join(local(os.path.abspath(name)) for name in missing[:3])
+        print(f"key: {args.key.name} not written in a dry run: {shown} not built yet")
+        return
+
     # Hash every input
     args.key.parent.mkdir(parents=True, exist_ok=True)
     cache_file = args.key.parent / "file_hashes.json"
@@ -83,7 +95,7 @@ def main():
     cache_changed = False
     lines = [f"values {local(values)}"]
     newest = 0
-    for path in listed_files(args.inputs, args.key):
+    for path in files:
         stat = path.stat()
         newest = max(newest, stat.st_mtime_ns)
         absolute = os.path.abspath(path)

@@ -42,6 +42,10 @@ class Unparsed(Exception):
     pass
 
 
+class MakeFailed(Exception):
+    pass
+
+
 def stub_outputs():
     # Results of both levels in the order a build writes them
     files = []
@@ -49,7 +53,7 @@ def stub_outputs():
         results = f"{level}/results/asap7/{level}/base"
         files.append(f"{level}/synth/{level}.v")
         for name in ["1_synth.odb", "2_1_floorplan.odb", "2_floorplan.odb", "3_3_place_gp.odb", "3_place.odb",
-                     "4_cts.odb", "5_1_grt.odb", "5_route.odb", "6_final.def", "6_final.gds"]:
+                     "4_cts.odb", "5_1_grt.odb", "5_route.odb", "6_final.def", "6_final.odb", "6_final.gds"]:
             files.append(f"{results}/{name}")
             if name == "3_3_place_gp.odb":
                 files.append(f"{level}/chains.json")
@@ -65,18 +69,22 @@ def redone_stages(text):
         if synthesis:
             stages.add((synthesis[1], "synthesis"))
             continue
+        if re.search(r"/kit_update\.py --kit ", line):
+            stages.add(("kit", "kit_update"))
+            continue
         if not re.search(r"-f \S+/Makefile ", line):
             continue
 
-        # One call of the stock flow
+        # One call of the stock flow, on the ECO's build or the first build
         level = re.search(r"DESIGN_CONFIG=\S*/(det_engine|trellis_det)/config\.mk", line)
         if not level:
             raise Unparsed(f"flow call without a level: {line[:200]}")
+        owner = level[1] + ("_eco" if re.search(r"WORK_HOME=\S*/build/eco/", line) else "")
         words = line.split()
         found = False
         for index, word in enumerate(words):
             if word in STEPS:
-                stages.add((level[1], STEPS[word]))
+                stages.add((owner, STEPS[word]))
                 found = True
             elif word.startswith("do-"):
                 raise Unparsed(f"unknown step {word}")
@@ -85,7 +93,7 @@ def redone_stages(text):
                 if not script:
                     raise Unparsed(f"run without a script: {line[:200]}")
                 name = Path(script).name
-                stages.add((level[1], RUN_SCRIPTS.get(name, name)))
+                stages.add((owner, RUN_SCRIPTS.get(name, name)))
                 found = True
         if not found:
             raise Unparsed(f"flow call without a step: {line[:200]}")
@@ -96,7 +104,7 @@ def dry_run(source, build, targets, settings, log):
     run = subprocess.run(["make", "--no-print-directory", "-C", str(source), "-n", *targets, f"FLOW_BUILD={build}",
                           *settings], capture_output=True, text=True)
     if run.returncode != 0:
-        raise Unparsed(f"make -n {' '.join(targets)} ended with exit {run.returncode}: {run.stderr.strip()[-400:]}")
+        raise MakeFailed(f"make -n {' '.join(targets)} ended with exit {run.returncode}: {run.stderr.strip()[-400:]}")
     written = 0
     for line in run.stdout.splitlines():
         if re.match(r"key: \S+ written", line):
@@ -112,7 +120,8 @@ def describe(stages):
     if not stages:
         return "nothing"
     parts = []
-    for level in LEVELS:
+    owners = LEVELS + sorted({owner for owner, _ in stages} - set(LEVELS))
+    for level in owners:
         names = [stage for stage in STAGES if (level, stage) in stages]
         names += sorted(stage for (owner, stage) in stages if owner == level and stage not in STAGES)
         if names:
@@ -125,6 +134,20 @@ def edit(path, find, replace):
     if text.count(find) != 1:
         raise Unparsed(f"{path.name}: the text to edit occurs {text.count(find)} times: {find}")
     path.write_text(text.replace(find, replace))
+
+
+def newest_installed():
+    # Newest date among the installed files that the keys read
+    newest = 0
+    for folder in [Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")), Path("/opt/signoff")]:
+        if not folder.is_dir():
+            continue
+        for path in folder.rglob("*"):
+            try:
+                newest = max(newest, path.stat().st_mtime_ns)
+            except OSError:
+                pass
+    return newest
 
 
 def stamp_outputs(build, start):
@@ -151,16 +174,21 @@ def run_case(case, work):
         edit(source / change["file"], change["find"], change["replace"])
     source_files = [path for path in source.rglob("*") if path.is_file()]
 
-    # Sources from an hour ago, then the results of a build
+    # Sources from an hour ago, then the results of a build, which come after the installed flow and sign-off
+    # helpers too, since a machine may have installed them minutes ago
     now = time.time_ns()
     for path in source_files:
         os.utime(path, ns=(now - 3600 * 10**9, now - 3600 * 10**9))
-    stamp_outputs(build, now - 200 * 10**9)
+    stamp_outputs(build, max(now - 200 * 10**9, newest_installed() + 10**6))
 
     # Each check: the change it makes, the targets, and the stages that must be redone
     everything = ["route-engine", "route-top"]
     top_layout = {("trellis_det", stage) for stage in STAGES[1:STAGES.index("abstract")]}
     engine_routing = {("det_engine", stage) for stage in ["5_1_grt", "5_route", "6_final", "6_final_gds"]}
+    # From the first build alone, the ECO needs the updated kit, which no check before this one writes
+    eco_stages = {("kit", "kit_update")}
+    eco_stages |= {("det_engine_eco", stage) for stage in ["eco.tcl", "5_route", "6_final", "6_final_gds", "abstract"]}
+    eco_stages |= {("trellis_det_eco", stage) for stage in ["eco.tcl", "5_route", "6_final", "6_final_gds"]}
     checks = [
         ("complete_build", "complete build", None, everything, set()),
         ("adopted_keys", "keys dropped, every source touched, KEY_ADOPT=1", "adopt", everything, set()),
@@ -169,6 +197,7 @@ def run_case(case, work):
          ("flow/scripts/grt_post.tcl", "estimate_parasitics -global_routing\n"), ["route-engine"], engine_routing),
         ("top_config_change", "top's config changed", ("flow/trellis_det/config.mk", "export ECO_ROUNDS = 4\n"),
          ["route-top"], top_layout),
+        ("eco_from_empty", "original layouts built, updated kit absent", None, ["eco"], eco_stages),
     ]
     failing = []
     for check, title, change, targets, expected in checks:
@@ -183,11 +212,16 @@ def run_case(case, work):
             with open(source / change[0], "a") as handle:
                 handle.write(change[1])
         log(f"  {check}: {title}, make -n {' '.join(targets + settings)}")
-        redone = dry_run(source, build, targets, settings, log)
-        right = redone == expected
-        if not right:
+        try:
+            redone = dry_run(source, build, targets, settings, log)
+        except MakeFailed as error:
             failing.append(check)
-        log(f"  {'pass' if right else 'fail'} {check}: redoes {describe(redone)}, expected {describe(expected)}")
+            log(f"  fail {check}: {error}")
+        else:
+            right = redone == expected
+            if not right:
+                failing.append(check)
+            log(f"  {'pass' if right else 'fail'} {check}: redoes {describe(redone)}, expected {describe(expected)}")
 
         # Stand for the build that would follow, so that each check starts from results newer than every key.
         # The file system dates writes by a coarse clock, so the next edit waits for it to pass the stamps.

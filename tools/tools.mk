@@ -5,6 +5,8 @@ LAYOUT_EXE ?= /usr/local/bin/laypnr
 EQUIV_EXE ?= eqcheck
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
+# Timing repair on the routed database, a command of the layout tool's own
+ROUTED_REPAIR_TCL := $(TOOLS_DIR)/routed_repair.tcl
 
 # Synthesis of one level
 # $(1) top, $(2) sources, $(3) constraints, $(4) macro views, $(5) macro LEFs, $(6) output folder

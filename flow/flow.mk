@@ -65,15 +65,19 @@ $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(call engine_
 
 # Engine clock tree
 $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb \
-  $(call engine_key,4_cts,$(FLOW_SCRIPTS)/engine_cts_pre.tcl $(FLOW_SCRIPTS)/engine_cts_post.tcl)
+  $(call engine_key,4_cts,$(FLOW_SCRIPTS)/engine_cts_pre.tcl $(FLOW_SCRIPTS)/engine_cts_post.tcl \
+  $(FLOW_SCRIPTS)/scan_order.tcl)
 	$(ENGINE_FLOW) do-4_1_cts do-4_cts
 
 # Engine routing, fill and stream
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(call engine_key,5_1_grt,$(FLOW_SCRIPTS)/grt_post.tcl)
 	$(ENGINE_FLOW) do-5_1_grt
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb $(call engine_key,5_route,$(FLOW_SCRIPTS)/eco_slew.tcl)
+# Routing, then timing repair and the slew ECO on the extracted routed wires
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb \
+  $(call engine_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl)
 	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ENGINE_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ENGINE_RESULTS)/6_final.def: $(ENGINE_RESULTS)/5_route.odb $(call engine_key,6_final)
@@ -168,15 +172,18 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call top_key,3_pla
 
 # Top clock tree
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
-  $(call top_key,4_cts,$(FLOW_SCRIPTS)/top_cts_pre.tcl $(FLOW_SCRIPTS)/top_cts_post.tcl)
+  $(call top_key,4_cts,$(FLOW_SCRIPTS)/top_cts_pre.tcl $(FLOW_SCRIPTS)/top_cts_post.tcl \
+  $(FLOW_SCRIPTS)/scan_order.tcl)
 	$(TOP_FLOW) do-4_1_cts do-4_cts
 
 # Top routing, fill and stream
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top_key,5_1_grt,$(FLOW_SCRIPTS)/grt_post.tcl)
 	$(TOP_FLOW) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call top_key,5_route,$(FLOW_SCRIPTS)/eco_slew.tcl)
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
+  $(call top_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(call top_key,6_final,$(FLOW_SCRIPTS)/top_final_rc.tcl)
@@ -230,3 +237,16 @@ bump-sources: $(TOP_RESULTS)/2_floorplan.odb $(FLOW_SCRIPTS)/bump_sources.tcl
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/bump_sources.tcl RUN_LOG_NAME_STEM=bump_sources \
 	  BUMP_DATABASE=$(TOP_RESULTS)/2_floorplan.odb BUMP_SOURCES=$(TOP_WORK)/bump_sources.toml
 	@echo "bump contacts: $(TOP_WORK)/bump_sources.toml, the [power] sources of signoff/trellis_det.toml"
+
+# Hold paths at the fast corner by class, after the clock tree and once routed
+# Each end under HOLD_PATHS_SLACK_PS goes into the report with its slack, the delay of the hold buffers on its
+# worst path and the clock arrivals at launch and capture; the log sums them by class.
+HOLD_PATHS_SLACK_PS ?= 200
+hold_paths = $(foreach stage,4_cts 6_final,$(1) run RUN_SCRIPT=$(FLOW_SCRIPTS)/hold_paths.tcl \
+  RUN_LOG_NAME_STEM=hold_paths_$(stage) HOLD_STAGE=$(stage) HOLD_PATHS_SLACK_PS=$(HOLD_PATHS_SLACK_PS) \
+  HOLD_PATHS_REPORT=$(2)/reports/hold_paths_$(stage).tsv &&) true
+
+.PHONY: hold-paths
+hold-paths: $(ENGINE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	$(call hold_paths,$(ENGINE_FLOW),$(ENGINE_WORK))
+	$(call hold_paths,$(TOP_FLOW),$(TOP_WORK))

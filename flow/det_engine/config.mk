@@ -58,14 +58,22 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/engine_cts_post.tcl
 export CLOCK_TREE_SDC = $(ENGINE_SDC)
 export SKIP_CTS_REPAIR_TIMING = 1
+# An SRAM whose clock comes more than this behind the registers' mean is fed from one level higher up.
+export CLOCK_SRAM_LAG_PS = 10
 # SLVT buffers keep the insertion inside the engine's 260 ps share (RVT took 290 ps).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Timing repair
-# Setup keeps 60 ps for the kit update. Hold keeps 20 ps: a 10 ps repair came out of detailed routing at 8.1 ps.
+# Setup keeps 60 ps for the kit update. Hold is repaired to 5 ps before routing, and to ROUTED_HOLD_MARGIN_PS
+# on the extracted routed wires after it: routing moves clock and data wires by a few ps either way, and a margin
+# big enough to cover that before routing padded every short scan hop (runs/hold_recovery.rst). Setup is repaired
+# again on the routed wires to ROUTED_SETUP_MARGIN_PS, since the slack that placement and the global route's repair
+# leave above 60 ps varies by 20 ps or more from run to run, and release 1.0's figures are the floor.
 export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+export ROUTED_HOLD_MARGIN_PS = 10
+export ROUTED_SETUP_MARGIN_PS = 120
 # Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15

@@ -100,6 +100,66 @@ set_propagated_clock [all_clocks]
 # The scan inputs are then timed too, and the shift paths get their hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# Bring a late SRAM clock forward by one level of the tree
+# A buffer below an SRAM whose pin faces an escape channel drives a long wire up to the pin, and two SRAMs' clocks
+# came 26 ps behind the registers around them, the latest sinks of the whole block (runs/hold_recovery.rst). Such a
+# buffer is fed from one level higher up, and kept there if that brings the SRAM nearer the registers' mean.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc register_mean_arrival {block} {
+  set total 0.0
+  set count 0
+  set index 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [incr index] % 8 == 0} {
+      set total [expr {$total + [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+estimate_parasitics -placement
+set mean [register_mean_arrival $block]
+foreach entry $::sram_clock_pins {
+  set inst [lindex $entry 0]
+  set pin [get_pins "[$inst getName]/clk"]
+  set before [get_property $pin arrival_max_rise]
+  set buffer [driver_of [[$inst findITerm clk] getNet]]
+  set feed [[$buffer findITerm A] getNet]
+  set upper [driver_of $feed]
+  if {$before - $mean <= $::env(CLOCK_SRAM_LAG_PS) || $upper == "NULL" ||
+      ![regexp {^BUF} [[$upper getMaster] getName]]} {
+    puts [format "Clock tree: %s/clk at %.1f ps, registers at %.1f ps" [$inst getName] $before $mean]
+    continue
+  }
+  set higher [[$upper findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $higher
+  estimate_parasitics -placement
+  set after [get_property $pin arrival_max_rise]
+  if {abs($after - $mean) < abs($before - $mean)} {
+    puts [format "Clock tree: %s/clk from %s, %.1f ps to %.1f ps, registers at %.1f ps" [$inst getName] \
+      [$higher getName] $before $after $mean]
+  } else {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    puts [format "Clock tree: %s/clk kept at %.1f ps (%.1f ps one level up), registers at %.1f ps" \
+      [$inst getName] $before $after $mean]
+  }
+}
+
+# Order the scan chains by the tree's clock arrivals, then repair
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper

@@ -118,6 +118,9 @@ set_propagated_clock [all_clocks]
 # The scan inputs are then timed too, and the shift paths get their hold repair.
 unset_case_analysis [get_ports scan_en]
 
+# Order the scan chains by the tree's clock arrivals, then repair
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 report_clock_skew
 repair_timing_helper

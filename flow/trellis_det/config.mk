@@ -76,10 +76,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -root_buf BUFx24_ASAP7_75t_SL
 
 # Timing repair
-# Hold keeps 30 ps: the routed clock branches behind the boundary registers' gates come out up to 14 ps apart from
-# their estimate, and repair to 15 ps left 1.4 ps at sign-off on a scan input between two such registers.
+# Setup keeps 60 ps for the kit update. Hold is repaired to 5 ps before routing, and to ROUTED_HOLD_MARGIN_PS
+# on the extracted routed wires after it: routing moves clock and data wires by a few ps either way, and a margin
+# big enough to cover that before routing padded every short scan hop (runs/hold_recovery.rst). Setup is repaired
+# again on the routed wires to ROUTED_SETUP_MARGIN_PS, since the slack that placement and the global route's repair
+# leave above 60 ps varies by 20 ps or more from run to run, and release 1.0's figures are the floor.
 export SETUP_SLACK_MARGIN = 60
-export HOLD_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 5
+export ROUTED_HOLD_MARGIN_PS = 10
+export ROUTED_SETUP_MARGIN_PS = 135
 # Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15

@@ -15,6 +15,7 @@ CHECK_BUILD := build/check
 PYTHON ?= python3
 
 .PHONY: all model model-check test test-function test-mutants test-floorplan-check test-content-keys test-eco-cases test-flow \
+  test-hold-count \
   test-early \
   signoff help
 
@@ -59,6 +60,9 @@ test-floorplan-check:
 test-content-keys:
 	$(PYTHON) tests/check_content_keys.py
 
+test-hold-count:
+	$(PYTHON) tests/cases/hold_count/run_cases.py
+
 # Engine through global placement, equivalence and floorplan check
 test-flow: flow-ci equiv-engine
 	$(PYTHON) scripts/check_floorplan.py --level det_engine --unstitched --def $(ENGINE_WORK)/reports/3_3_place_gp/det_engine.def
@@ -80,7 +84,7 @@ test-eco-cases: kit-update-replacements-test eco-count-test test-pin-order
 	@echo "summary cases: 2 passed, 0 failed"
 
 test: model-check test-function test-mutants test-floorplan-check test-content-keys kit-update-test test-eco-cases \
-  test-flow test-early
+  test-hold-count test-flow test-early
 
 # Whole sign-off of both deliveries
 # Each step leaves its verdict in build/summary, and a failed step does not stop the others, so the last lines

@@ -22,13 +22,20 @@ SLVT_PERCENT := 25
 IR_DROP_PERCENT := 3
 CORE_RESET_CYCLES := 32
 PORT_RESET_CYCLES := 4
+# Hold slack at FF kept in flat timing, in both modes, from release 1.1 on
+FLAT_HOLD_TARGET_PS := 5
+# Hold buffers in each routed level, from release 1.1 on
+HOLD_BUFFERS_ENGINE := 1700
+HOLD_BUFFERS_TOP := 2200
 
 # Routed levels and their sign-off runs
 CHECK_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
 CHECK_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 CHECK_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+CHECK_ENGINE_DEF ?= $(ENGINE_RESULTS)/6_final.def
 CHECK_ENGINE_CHAINS ?= $(ENGINE_WORK)/chains.json
 CHECK_TOP_CHAINS ?= $(TOP_WORK)/chains.json
+CHECK_TOP_SHIFT_SDC ?= $(CHECKS_ROOT)/flow/constraints/trellis_det_shift.sdc
 SIGNOFF_BUILD ?= $(CHECKS_ROOT)/build/signoff
 CHECK_ENGINE_REPORT ?= $(SIGNOFF_BUILD)/det_engine/report.json
 CHECK_TOP_REPORT ?= $(SIGNOFF_BUILD)/trellis_det/report.json
@@ -48,9 +55,11 @@ ENGINE_CONTROL := --output '*_valid' --output '*_first' --output 'sts_*' --outpu
 TOP_CONTROL := --output '*_ready' --output '*_valid' --output '*_first' --output reg_slverr
 
 .PHONY: own-checks check-scan-shift check-scan-shift-engine check-scan-shift-top check-xcheck check-xcheck-engine \
-  check-xcheck-top check-flat-timing check-clock-tree check-summed-ir check-outline test-own-checks
+  check-xcheck-top check-flat-timing check-flat-timing-shift check-clock-tree check-summed-ir check-outline \
+  check-hold-buffers test-own-checks
 
-own-checks: check-scan-shift check-xcheck check-flat-timing check-clock-tree check-summed-ir check-outline
+own-checks: check-scan-shift check-xcheck check-flat-timing check-flat-timing-shift check-clock-tree check-summed-ir \
+  check-outline check-hold-buffers
 
 # Scan shift through every chain
 check-scan-shift: check-scan-shift-engine check-scan-shift-top
@@ -78,17 +87,23 @@ check-xcheck-top:
 	  $(TOP_CONTROL) $(CHECK_MODELS) --work $(CHECKS_BUILD)/xcheck/trellis_det --simulator "$(GATE_SIM)"
 
 # Flat timing at the slow and fast corners
-# $(1) top netlist, $(2) engine netlist, $(3) extra flags, $(4) build folder
+# $(1) top netlist, $(2) engine netlist, $(3) extra flags, $(4) build folder, $(5) constraints (the functional mode's
+# if empty)
 define flat_timing
 	$(PYTHON) $(CHECK_SCRIPTS)/flat_timing.py --top trellis_det --top-netlist $(1) --block det_engine=$(2) \
 	  --corner SS --corner FF --liberty "SS=$(call cell_libs,SS) $(SRAM_LIBS)" --liberty "FF=$(call cell_libs,FF) $(SRAM_LIBS)" \
-	  --sdc $(TOP_SDC) $(3) --timer "$(FLAT_TIMER)" --threads $(CHECK_THREADS) --work $(4)
+	  --sdc $(or $(5),$(TOP_SDC)) $(3) --timer "$(FLAT_TIMER)" --threads $(CHECK_THREADS) --work $(4)
 endef
+FLAT_TARGETS = --hold-target-ps $(FLAT_HOLD_TARGET_PS)
 FLAT_PARASITICS = --top-spef SS=$(call CHECK_TOP_SPEF,SS) --top-spef FF=$(call CHECK_TOP_SPEF,FF) \
   --block-spef SS=$(call CHECK_ENGINE_SPEF,SS) --block-spef FF=$(call CHECK_ENGINE_SPEF,FF)
 
 check-flat-timing:
-	$(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_PARASITICS) $(FLAT_TIMING_FLAGS),$(CHECKS_BUILD)/flat_timing)
+	$(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_PARASITICS) $(FLAT_TARGETS) $(FLAT_TIMING_FLAGS),$(CHECKS_BUILD)/flat_timing)
+
+# The same in the shift mode, where scan_en is 1 and the chains shift at 10 ns
+check-flat-timing-shift:
+	$(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_PARASITICS) $(FLAT_TARGETS) $(FLAT_TIMING_FLAGS),$(CHECKS_BUILD)/flat_timing_shift,$(CHECK_TOP_SHIFT_SDC))
 
 # Clock tree and threshold flavours
 # The arrivals come from the last flat timing session, so run check-flat-timing first.
@@ -102,6 +117,11 @@ check-clock-tree:
 check-summed-ir:
 	$(PYTHON) $(CHECK_SCRIPTS)/summed_ir.py --engine-report $(CHECK_ENGINE_REPORT) --top-report $(CHECK_TOP_REPORT) \
 	  --max-percent $(IR_DROP_PERCENT)
+
+# Hold buffers of each routed level, by what they drive
+check-hold-buffers:
+	$(PYTHON) $(CHECK_SCRIPTS)/count_hold_buffers.py $(CHECK_ENGINE_DEF) --level det_engine --max $(HOLD_BUFFERS_ENGINE)
+	$(PYTHON) $(CHECK_SCRIPTS)/count_hold_buffers.py $(CHECK_TOP_DEF) --level trellis_det --max $(HOLD_BUFFERS_TOP)
 
 # Top outline, channels, pin sides and layers of the routed top
 check-outline:
@@ -147,6 +167,8 @@ test-own-checks:
 	  $(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),--top-spef SS=$(call CHECK_TOP_SPEF,SS) \
 	  --top-spef FF=$(call CHECK_TOP_SPEF,FF) --block-spef SS=$(call CHECK_TOP_SPEF,SS) \
 	  --block-spef FF=$(call CHECK_TOP_SPEF,FF),$(CASE_WORK)/flat_foreign_spef)
+	$(EXPECT) --name flat_timing/hold_target --expect $(CHECK_CASES)/flat_timing/hold_target/expect -- \
+	  $(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_PARASITICS) --hold-target-ps 1000,$(CASE_WORK)/flat_hold_target)
 	@echo "cases: clock tree"
 	$(foreach case,within late_insertion wide_skew cut_short,$(EXPECT) --name clock_tree/$(case) \
 	  --expect $(CHECK_CASES)/clock_tree/$(case)/expect -- $(PYTHON) $(CHECK_SCRIPTS)/clock_tree.py \

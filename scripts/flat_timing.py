@@ -133,7 +133,7 @@ def read_figures(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Time the top flat with every engine copy, at each corner, in the functional mode.")
+    parser = argparse.ArgumentParser(description="Time the top flat with every engine copy, at each corner, in the mode of the constraints given.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--block", required=True, help="NAME=NETLIST of the hardened block")
@@ -145,6 +145,7 @@ def main():
     parser.add_argument("--ideal-clocks", action="store_true", help="time before the clock tree; the check then fails")
     parser.add_argument("--timer", required=True, help="timer command; {script} is filled in")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--hold-target-ps", type=float, default=0.0, help="least hold slack that passes; default 0")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
 
@@ -219,7 +220,9 @@ def main():
                             if bare or partial else "every loaded net has parasitics")
             for side in ("setup", "hold"):
                 worst, total = figures["slack"][side]
-                report.item(f"{side}/{corner}", worst >= 0, f"worst {worst:.1f} ps, total negative {total:.1f} ps")
+                target = args.hold_target_ps if side == "hold" else 0.0
+                report.item(f"{side}/{corner}", worst >= target,
+                            f"worst {worst:.1f} ps against {target:g} ps, total negative {total:.1f} ps")
             for (side, direction), found in sorted(figures["boundary"].items()):
                 name = f"boundary/{side}/{direction.replace('_', ' ')}/{corner}".replace(" ", "_")
                 if found is None:

@@ -3,12 +3,14 @@
 # wires by a few ps either way, so this stage extracts the routed wires and repairs hold at the fast corner to
 # ROUTED_HOLD_MARGIN_PS and setup at the slow corner to ROUTED_SETUP_MARGIN_PS, with laypnr's
 # repair_routed_timing: it inserts or sizes cells, legalizes them, routes the changed nets and extracts again, and
-# takes back a round that makes timing worse. scan_en is left free, as in the clock tree stage, so that the shift
-# paths are repaired too. Fill is taken out first and put back after. The database as routed is kept as
+# takes back a round that makes timing worse. The loader sets no dont_use list, so the flow's is set here: without
+# it the repair took SLVT and fractional-drive cells that the flow keeps out. scan_en is left free, as in the clock
+# tree stage, so that the shift paths are repaired too. Fill is taken out first and put back after. The database as routed is kept as
 # 5_route_pre_repair.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 orfs_write_db $::env(RESULTS_DIR)/5_route_pre_repair.odb

@@ -57,6 +57,9 @@ updated kit. You can set these variables on the command line:
    * - ``ECO_SETUP_MARGIN``, ``ECO_HOLD_MARGIN``
      - 10, 5 (ps)
      - slack that repair aims for before routing
+   * - ``ECO_ROUTED_SETUP_MARGIN``, ``ECO_ROUTED_HOLD_MARGIN``
+     - 20, 8 (ps)
+     - slack that the flow's timing repair on the routed wires aims for, after the ECO's own routing
    * - ``ECO_SLEW_MARGIN``
      - 0
      - slew margin of design repair, in percent

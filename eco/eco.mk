@@ -14,6 +14,11 @@ ECO_KIT := $(KIT_UPDATE_PLATFORM)
 # replacements counts against the 4% budget.
 ECO_CHANGE_PERCENT ?= 4
 ECO_SETUP_MARGIN ?= 10
+# Slack that the flow's timing repair on the routed wires aims for after the ECO's own routing. Without it the
+# start of release 1.1 came out of the engine's ECO at +14.3 ps of setup at sign-off, under the +18.3 ps of release
+# 1.0, and the ECO's own repair on the extracted wires could not gain on its two worst paths (runs/hold_recovery.rst).
+ECO_ROUTED_SETUP_MARGIN ?= 20
+ECO_ROUTED_HOLD_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 0
 ECO_PARTIAL_TABLE ?= 0
@@ -32,6 +37,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO
   DONT_USE_CELLS="$(LAYOUT_DONT_USE_CELLS)" $(LAYOUT_FLOW_ARGS) FLOW_BUILD=$(ECO_BUILD) \
   PLATFORM_DIR=$(ECO_KIT) KIT_DIR=$(ECO_KIT) ECO_TABLE=$(ECO_TABLE) ECO_BANNED=$(KIT_UPDATE_BANNED) \
   ECO_CHANGE_PERCENT=$(ECO_CHANGE_PERCENT) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ROUTED_SETUP_MARGIN_PS=$(ECO_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN_PS=$(ECO_ROUTED_HOLD_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PARTIAL_TABLE=$(ECO_PARTIAL_TABLE)
 ECO_ENGINE_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ECO_ENGINE_WORK)
 ECO_TOP_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_WORK)
@@ -78,12 +84,13 @@ endef
 # The flow's slew stage follows, as after the first route: detailed routes around the SRAMs' pins left hold
 # buffers at 334 ps against the 320 ps limit, which only a resize timed on the extracted wire cures.
 $(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) \
-  $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
+  $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_ENGINE_RESULTS)
 	cp $(ECO_START_ENGINE) $(ECO_ENGINE_RESULTS)/5_eco_start.odb
 	cp $(basename $(ECO_START_ENGINE)).sdc $(ECO_ENGINE_RESULTS)/5_eco_start.sdc
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(call eco_check_kit,$(ECO_ENGINE_LOGS)/5_eco.log)
+	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ECO_ENGINE_RESULTS)/6_final.def: $(ECO_ENGINE_RESULTS)/5_route.odb $(call eco_engine_key,6_final)
@@ -113,12 +120,13 @@ $(ECO_ENGINE_ABSTRACT)/det_engine_slow.lib $(ECO_ENGINE_ABSTRACT)/det_engine_fas
 
 # Top ECO on the ECO engine's views
 $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_ENGINE_ABSTRACT)/det_engine.lef $(ECO_ENGINE_WORK)/chains.json \
-  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
+  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_START_TOP) $(ECO_TOP_RESULTS)/5_eco_start.odb
 	cp $(basename $(ECO_START_TOP)).sdc $(ECO_TOP_RESULTS)/5_eco_start.sdc
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(call eco_check_kit,$(ECO_TOP_LOGS)/5_eco.log)
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/5_route.odb $(call eco_top_key,6_final)

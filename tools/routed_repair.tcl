@@ -3,9 +3,12 @@
 # wires by a few ps either way, so this stage extracts the routed wires and repairs hold at the fast corner to
 # ROUTED_HOLD_MARGIN_PS and setup at the slow corner to ROUTED_SETUP_MARGIN_PS, with laypnr's
 # repair_routed_timing: it inserts or sizes cells, legalizes them, routes the changed nets and extracts again, and
-# takes back a round that makes timing worse. The loader sets no dont_use list, so the flow's is set here: without
-# it the repair took SLVT and fractional-drive cells that the flow keeps out. scan_en is left free, as in the clock
-# tree stage, so that the shift paths are repaired too. Fill is taken out first and put back after. The database as routed is kept as
+# takes back a round that makes timing worse. It makes no design repair (-skip_design): the slew stage that follows
+# repairs the drivers that break a limit, and the design repair here had added about 600 buffers to the top for
+# sharper edges over the engines, which no limit asks for, and 458 to the ECO top, which broke its 4% budget. The
+# loader sets no dont_use list, so the flow's is set here: without it the repair took SLVT and fractional-drive
+# cells that the layout keeps out. scan_en is left free, as in the clock tree stage, so that the shift paths are
+# repaired too. Fill is taken out first and put back after. The database as routed is kept as
 # 5_route_pre_repair.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -42,7 +45,7 @@ if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_args
+  -skip_design -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_args
 if {![design_is_routed]} {
   error "Routed repair: nets left unrouted"
 }

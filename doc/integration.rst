@@ -12,11 +12,14 @@ specification*.
 Deliveries
 ----------
 
-The block is delivered twice, once for each kit, and both deliveries of release 1.0 are signed off. The original
-delivery is built on the installed ASAP7 kit. The updated delivery is the ECO of the same layouts on the late kit release,
-which bans SLVT cells below x2 drive and AO and OA gates with more than three inputs, and raises M1 to M7 wire
-capacitance by 10%. The updated views are written with the updated kit's libraries and extraction rules, so you
-must use them only with that kit, and the original views only with the installed kit.
+The block is delivered twice, once for each kit, and both deliveries of release 1.0.1 (commit c6dba66) are signed
+off, on the strength of one ``make signoff`` run with ``--release`` from a clean checkout of that commit (the run
+record *Release 1.0.1*). Release 1.0.1 has the layouts of release 1.0, and every figure in these notes is the same
+for both; release 1.0 itself had no such run. The original delivery is built on the installed ASAP7 kit. The
+updated delivery is the ECO of the same layouts on the late kit release, which bans SLVT cells below x2 drive and
+AO and OA gates with more than three inputs, and raises M1 to M7 wire capacitance by 10%. The updated views are
+written with the updated kit's libraries and extraction rules, so you must use them only with that kit, and the
+original views only with the installed kit.
 
 ``make handoff`` gathers both deliveries, and ``make handoff-original`` or ``make handoff-updated`` gathers one.
 Each level of a delivery goes into its own folder.
@@ -99,7 +102,7 @@ supply pins are the M9 straps of the top and the M5 straps of the engine, and th
      - M5
      - ``scan_in[e]`` and ``scan_out[e]`` of engine e's chain
 
-Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.0
+Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.0.1
 have the same pins. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal pins
 all lie on its south edge, on M5, and face the spine in both rows.
 
@@ -143,7 +146,8 @@ with every rebuild, and the release states its value at each corner.
      - 69.5 to 72.3 ps
 
 The figures come from the flat clock tree check of ``make own-checks`` and ``make eco-own-checks`` on the layouts of
-release 1.0 (the run records *Third whole sign-off runs, original kit* and *Kit update ECO*). The checks write them
+release 1.0.1, which are those of release 1.0 (the run records *Release 1.0.1*, *Third whole sign-off runs,
+original kit* and *Kit update ECO*). The checks write them
 to ``figures_SS.txt`` of their flat timing folders. The insertion delay of 595 ps is shared as 280 ps from the top's
 pin to each engine pin, 260 ps inside an engine and 55 ps held back for the kit update's wire capacitance.
 
@@ -285,7 +289,7 @@ The block takes 3% of the supply as static drop on each rail, from the bump cont
 shares this as 0.5% inside the engine and 2.5% in the top. Drop in the package and in your grid above the bumps is
 outside this share.
 
-.. list-table:: Static drop at release 1.0, VDD and VSS
+.. list-table:: Static drop at release 1.0.1, VDD and VSS
    :header-rows: 1
 
    * - Figure
@@ -305,7 +309,7 @@ outside this share.
      - 2.00%, 1.56%
      - 2.07%, 1.61%
 
-The figures are those of the whole sign-off runs of release 1.0 and of the own checks on the same layouts. The block
+The figures are those of the clean run of release 1.0.1: its whole sign-off runs and its own checks. The block
 draws 382 mW (original) and 394 mW (updated) at TT on the workload test of the top's sign-off run.
 
 Routing layers and keep-outs
@@ -334,8 +338,9 @@ edge pins and its M9 straps. Inside the block the top's rows stop 1 um short of 
 What is not signed off
 ----------------------
 
-Both deliveries of release 1.0 are signed off at both levels: each of the four sign-off runs with ``--release``
-ended SIGNOFF PASS, and the project's own checks pass on both deliveries. What you should know beyond that:
+Both deliveries of release 1.0.1 are signed off at both levels by its clean ``make signoff`` run: each of the four
+sign-off runs in it, with ``--release``, ended SIGNOFF PASS, and the project's own checks and the ECO's change count
+passed on both deliveries. What you should know beyond that:
 
 - The kit update used up the setup slack kept for it. The updated delivery keeps +18.3 ps at SS in the engine and
   +27.0 ps in the top, against +120.6 ps and +104.4 ps in the original delivery.

@@ -28,11 +28,13 @@ CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a
 
 # Cells kept out of the netlist
 # DFFHQx4 has no scan twin, and SDFH is brought in only by the scan swap after the floorplan. The layout keeps the
-# kit's fractional-drive cells (*xp*) out, as its platform does, except the hold delay cells HB1xp67 to HB4xp67 in
-# LVT and RVT: at FF one of them gives 10 to 40 ps, where a BUFx2 gives about 12, so a 50 ps SRAM hold or a
+# kit's fractional-drive cells (*xp*) out, as its platform does, except the hold delay cells HB2xp67 to HB4xp67 in
+# LVT and RVT: at FF one of them gives 15 to 40 ps, where a BUFx2 gives about 12, so a 50 ps SRAM hold or a
 # 25 ps port hold takes one or two cells in place of a chain of four. The SLVT ones stay out, since the kit update
-# bans SLVT cells below x2. The patterns name each first letter, because a pattern cannot leave one name out.
-XP_FAMILIES := A B C D E F G I J K L M N O P Q R S T U V W X Y Z HA
+# bans SLVT cells below x2. HB1xp67 stays out too: with no more delay than a BUFx2, setup and slew repair took it
+# as a small buffer (1,293 of the top's repair buffers), and one of them drove 346 ps against the 320 ps limit. The
+# patterns name each first letter, because a pattern cannot leave one name out.
+XP_FAMILIES := A B C D E F G I J K L M N O P Q R S T U V W X Y Z HA HB1
 SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(family)*xp*_ASAP7*) HB*xp*_ASAP7_75t_SL \
   DFFHQx4* SDFL* ICG*

@@ -89,8 +89,10 @@ export ROUTED_SETUP_MARGIN_PS = 135
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
-# The slew ECO after routing holds every driver to 90% of the 320 ps limit on the extracted wires.
-export ECO_SLEW_TARGET_PS = 290
+# The slew ECO after routing holds every driver to 270 ps against the 320 ps limit on the extracted wires, so that
+# the kit update's 10% more wire capacitance leaves none over the limit: at 290 ps two drivers of the release 1.1
+# layout broke it on the updated kit, and the ECO's design repair then added 454 buffers, over its 4% budget.
+export ECO_SLEW_TARGET_PS = 270
 export ECO_ROUNDS = 3
 
 # Stream, with the routed engine merged in

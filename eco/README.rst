@@ -8,8 +8,10 @@ and stream.
 
 The ECO runs as a stage of the flow, through its ``run`` target, with ``PLATFORM_DIR`` and ``KIT_DIR`` set to
 the updated copy of the kit (``build/kit_update/asap7``). The libraries of each corner, the layer RC, the
-extraction rules and the cells kept out of repair are therefore those of the update. The flow's own finish and
-stream steps then make ``6_final.*`` from the ECO's ``5_route.odb``.
+extraction rules and the cells kept out of repair are therefore those of the update. After the ECO's own routing,
+the flow's timing repair on the routed wires (``ROUTED_REPAIR_TCL``) and its slew stage run as after the first
+route, with the ECO's margins. The flow's own finish and stream steps then make ``6_final.*`` from the ECO's
+``5_route.odb``.
 
 Running it
 ----------

@@ -19,8 +19,6 @@ ECO_SETUP_MARGIN ?= 10
 # 1.0, and the ECO's own repair on the extracted wires could not gain on its two worst paths (runs/hold_recovery.rst).
 ECO_ROUTED_SETUP_MARGIN ?= 20
 ECO_ROUTED_HOLD_MARGIN ?= 8
-# Buffer that the top's last ECO stage puts at an engine output pin whose slew is over the target
-ECO_PIN_BUFFER ?= BUFx4_ASAP7_75t_R
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 0
 ECO_PARTIAL_TABLE ?= 0
@@ -124,8 +122,7 @@ $(ECO_ENGINE_ABSTRACT)/det_engine_slow.lib $(ECO_ENGINE_ABSTRACT)/det_engine_fas
 
 # Top ECO on the ECO engine's views
 $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_ENGINE_ABSTRACT)/det_engine.lef $(ECO_ENGINE_WORK)/chains.json \
-  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl \
-  $(ECO_SCRIPTS)/eco_block_pins.tcl,ECO_PIN_BUFFER=$(ECO_PIN_BUFFER)) | $(KIT_UPDATE_REPORT)
+  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_START_TOP) $(ECO_TOP_RESULTS)/5_eco_start.odb
 	cp $(basename $(ECO_START_TOP)).sdc $(ECO_TOP_RESULTS)/5_eco_start.sdc
@@ -134,8 +131,6 @@ $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_ENGINE_ABSTRACT)/det_engi
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_weak_drivers.tcl RUN_LOG_NAME_STEM=5_5_weak
-	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_block_pins.tcl RUN_LOG_NAME_STEM=5_6_pins \
-	  ECO_PIN_BUFFER=$(ECO_PIN_BUFFER)
 
 $(ECO_TOP_RESULTS)/6_final.def: $(ECO_TOP_RESULTS)/5_route.odb $(call eco_top_key,6_final)
 	$(ECO_TOP_FLOW) do-finish

@@ -34,7 +34,8 @@ STEPS = {
     "do-finish": "6_final",
     "do-gds": "6_final_gds",
 }
-RUN_SCRIPTS = {"eco_slew.tcl": "5_route", "routed_repair.tcl": "5_route", "write_abstract.tcl": "abstract"}
+RUN_SCRIPTS = {"eco_slew.tcl": "5_route", "routed_repair.tcl": "5_route", "eco_weak_drivers.tcl": "5_route",
+               "write_abstract.tcl": "abstract"}
 WORKERS = 2
 
 

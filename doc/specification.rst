@@ -569,6 +569,25 @@ The RTL of the top joins the engines' chains so; the top's own flops are stitche
 ``reg_clk`` flops. Every clock gate is the kit's
 ICG with its test enable tied to ``scan_en``.
 
+The layout stitches each chain after the first global placement, which fixes its flops, its length and its ends,
+and orders it again once the clock tree is built. The flops of a chain are grouped by the leaf net of the tree that
+clocks them, the groups follow one another from the latest mean clock arrival to the earliest, and each group is
+walked from one flop to its nearest neighbour; a synchronizer's second stage still follows its first. Only the
+group nearest the chain's input and the group nearest its output are taken out of that order and put at the ends,
+so that the paths from and to the chain's ports stay short. A shift between two flops of one leaf then sees only
+that leaf's own spread, a few ps, and every other crossing from one leaf to the next, the crossings between a clock
+gate's branch and the free branch included, goes from a later clock to an earlier one, which adds to its hold slack
+instead of taking from it. The two crossings next to the end groups may go the other way, and the hold repair after
+routing covers them. No lock-up latch is needed, because each chain
+stays in one clock domain and shifts at 10 ns, so setup has the whole period. The order by placement alone had left
+about a third of all hops crossing leaves, up to 9 ps towards a later clock.
+
+In the shift mode every engine port has a budget of 5.0 ns outside the engine, half the 10 ns period. The scan
+ports of engine e meet the top's chain e, from ``scan_in[e]`` at the die edge or from the engine's own previous
+chain, across at most the spine; the other ports hold still while the chains shift, and their budget only bounds
+their paths. Half the period leaves each side far more than such a hop needs, and the top's own shift budget of
+3.0 ns at its pins stays separate.
+
 Port budgets
 ------------
 
@@ -655,6 +674,12 @@ The ``clk`` pin at the south centre feeds a trunk up the middle vertical channel
 H-tree along the spine ends at the eight engine clock pins. Insertion delay is at most 595 ps from the block pin to
 every flop and macro at the slow corner, and skew at most 100 ps.
 
+Inside the engine each SRAM is clocked by a buffer of its own, a copy of the nearest register leaf's buffer fed
+from that leaf's parent net. Where the SRAM's pin faces an escape channel the buffer stands below the macro and
+drives a long wire up to the pin; an SRAM whose clock then comes more than 10 ps after the registers' mean arrival
+is fed from one level higher up the tree. Two of the five had come 26 ps late and were the latest sinks of the
+whole block.
+
 .. list-table:: Clock budgets
    :header-rows: 1
 
@@ -678,15 +703,24 @@ Timing, size and threshold voltage
 ----------------------------------
 
 Timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV and 35 ps setup uncertainty, and hold also at FF with
-8 ps. The first sign-off keeps at least 60 ps of setup slack at SS on both levels, because the kit update later adds
-10% wire capacitance and replaces banned cells. The engine's layout is repaired to 20 ps of hold slack at FF and the
-top's to 30 ps, because the detailed routes take back part of what the repair sees before them: the engine's routed
-slack came out at 8.1 ps from a 10 ps repair, and the top's at 1.4 ps from a 15 ps repair on a scan input between two
-boundary registers behind different clock gates. Flat timing across both levels must time each input of a gate on its
-own, as sign-off does. A timer that takes the inputs of a gate that share one net as switching together (an AO32
-with two inputs tied, for example) reads such hold paths up to 16.5 ps shorter, which once made the flat figure
-inside the engines 7 ps worse than the engine's own run. LVT is the base flavour, RVT serves paths with slack, and SLVT is at
-most 25% of cells.
+8 ps. The first sign-off keeps at least 60 ps of setup slack at SS on both levels, because the kit update later
+adds 10% wire capacitance and replaces banned cells. Hold is repaired in two steps at both levels. Before routing,
+the repair aims at 5 ps of hold slack at FF. After detailed routing, a repair on the extracted routed wires aims at
+10 ps, inserts or sizes cells only where the routed wires left less, and routes their nets again. The same repair
+raises setup slack to 120 ps in the engine and 135 ps in the top by the flow's extraction, so that the figures of
+release 1.0 stay a floor. Routing moves clock and data wires by a few ps either way, and a single margin before
+routing that covered this had to be large (20 ps in the engine, 30 ps in the top), which padded every short scan
+hop: release 1.0 carried 3,406 hold buffers in each engine and 6,695 in the top. Once routed, three kinds of end
+need delay: inputs from ports, whose budget gives no hold time outside the block, up to 27 ps in the engine and 37
+ps in the top; SRAM inputs, whose model asks 50 ps of hold, up to 30 ps; and, with the chains in placement order,
+scan hops between the top's clock-gate groups, up to 39 ps, which the chain order of section Clocks, resets and
+modes removes. The hold delay cells HB2xp67 to HB4xp67 in LVT and RVT serve these, so that one or two cells stand
+where a chain of buffers stood. The SLVT ones stay out of use because the kit update bans SLVT cells below x2, and
+HB1xp67, which delays no more than a BUFx2, because setup and slew repair took it as a weak small buffer. Flat
+timing across both levels must time each input of a gate on its own, as sign-off does. A timer that takes the
+inputs of a gate that share one net as switching together (an AO32 with two inputs tied, for example) reads such
+hold paths up to 16.5 ps shorter, which once made the flat figure inside the engines 7 ps worse than the engine's
+own run. LVT is the base flavour, RVT serves paths with slack, and SLVT is at most 25% of cells.
 
 The sizing parameter ``NUM_STATES`` sets the trellis size. 16 states are planned, and 8 with reduced-state tap
 feedback are allowed if the engine synthesizes far over its estimate of 24,000 cells. The first synthesis gave

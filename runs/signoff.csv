@@ -1,57 +1,57 @@
 name,figure,value
 det_engine,bench_latency_cycles,140
 det_engine,bench_pass_cycles,4747
-det_engine,cell_area_um2,5511.5
+det_engine,cell_area_um2,5262.17
 det_engine,core_area_um2,23172.8
 det_engine,die_area_um2,23835
 det_engine,excepted_endpoints,0
 det_engine,exceptions,2
-det_engine,hold_slack_ns,0.016943
+det_engine,hold_slack_ns,0.009983
 det_engine,period_ns,1.176
-det_engine,power_mw,47.3024
-det_engine,setup_slack_ns,0.120577
+det_engine,power_mw,47.206
+det_engine,setup_slack_ns,0.133608
 det_engine,synth_cells,32313
 det_engine,timed_endpoints,25980
-det_engine,wire_length_um,328347
+det_engine,wire_length_um,329726
 det_engine_eco,bench_latency_cycles,140
 det_engine_eco,bench_pass_cycles,4747
-det_engine_eco,cell_area_um2,6354.37
+det_engine_eco,cell_area_um2,6156.23
 det_engine_eco,core_area_um2,23172.8
 det_engine_eco,die_area_um2,23835
 det_engine_eco,excepted_endpoints,0
 det_engine_eco,exceptions,2
-det_engine_eco,hold_slack_ns,0.017282
+det_engine_eco,hold_slack_ns,0.010065
 det_engine_eco,period_ns,1.176
-det_engine_eco,power_mw,48.8146
-det_engine_eco,setup_slack_ns,0.018307
+det_engine_eco,power_mw,48.9238
+det_engine_eco,setup_slack_ns,0.031063
 det_engine_eco,synth_cells,32313
 det_engine_eco,timed_endpoints,25980
-det_engine_eco,wire_length_um,349954
+det_engine_eco,wire_length_um,354836
 trellis_det,bench_pass_cycles,4767
-trellis_det,cell_area_um2,3112.42
+trellis_det,cell_area_um2,2670.47
 trellis_det,core_area_um2,206229
 trellis_det,die_area_um2,216182
 trellis_det,excepted_endpoints,440
 trellis_det,exceptions,18
-trellis_det,hold_slack_ns,0.007869
+trellis_det,hold_slack_ns,0.010604
 trellis_det,max_delays_ns,1.176
 trellis_det,period_ns,1.176
-trellis_det,power_mw,382.139
-trellis_det,setup_slack_ns,0.104408
-trellis_det,synth_cells,8848
+trellis_det,power_mw,381.338
+trellis_det,setup_slack_ns,0.13821
+trellis_det,synth_cells,8847
 trellis_det,timed_endpoints,22714
-trellis_det,wire_length_um,421895
+trellis_det,wire_length_um,433916
 trellis_det_eco,bench_pass_cycles,4767
-trellis_det_eco,cell_area_um2,3195.06
+trellis_det_eco,cell_area_um2,2799.7
 trellis_det_eco,core_area_um2,206229
 trellis_det_eco,die_area_um2,216182
 trellis_det_eco,excepted_endpoints,440
 trellis_det_eco,exceptions,18
-trellis_det_eco,hold_slack_ns,0.007879
+trellis_det_eco,hold_slack_ns,0.012752
 trellis_det_eco,max_delays_ns,1.176
 trellis_det_eco,period_ns,1.176
-trellis_det_eco,power_mw,394.39
-trellis_det_eco,setup_slack_ns,0.027002
-trellis_det_eco,synth_cells,8848
+trellis_det_eco,power_mw,395.211
+trellis_det_eco,setup_slack_ns,0.113292
+trellis_det_eco,synth_cells,8847
 trellis_det_eco,timed_endpoints,22714
-trellis_det_eco,wire_length_um,427389
+trellis_det_eco,wire_length_um,434408

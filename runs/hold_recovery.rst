@@ -233,10 +233,12 @@ would save them; it was not tried.
 Results
 -------
 
-The new layouts were judged by whole sign-off runs with ``--record`` on 2026-12-24, the engine (ended 00:58) and the
-ECO engine (ended 01:59) first and then the two tops (ended 02:01 and 03:19), and by ``make own-checks``
-(ended 02:13) and ``make eco-own-checks`` (ended 03:10; its summed drop, which needs the top's report, ran at 03:25 with the same command and passed at 2.06%) on the same layouts. The release 1.0 figures are those of
-its release runs, which the clean run of release 1.0.1 reproduced (``runs/release_1_0_1.rst``).
+The new layouts were judged by whole sign-off runs with ``--record`` on 2026-12-24, the engine (ended 00:58) and
+the ECO engine (ended 01:59) first and then the two tops (ended 02:01 and 03:19), and by ``make own-checks`` (ended
+02:13) and the checks of ``make eco-own-checks`` on the same layouts, run as its two commands: the checks that read
+the ECO top's parasitics while its run was still in DRC (ended 03:10), and the summed drop, which needs that run's
+report, at 03:25 (2.06%, passing). The release 1.0 figures are those of its release runs, which the clean run of
+release 1.0.1 reproduced (``runs/release_1_0_1.rst``).
 
 .. list-table:: Before (release 1.0) and after (this flow), original delivery
    :header-rows: 1

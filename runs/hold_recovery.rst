@@ -369,12 +369,13 @@ release 1.0.1 reproduced (``runs/release_1_0_1.rst``).
 
 Every target of release 1.1 is met on the original delivery. On the updated delivery the hold buffers, hold, setup
 and change count meet theirs, but the top's whole run fails the ``electrical`` check: 16 pins on the nets of the
-ECO engines' outputs ``bnd_bwd_out[19]`` and ``bnd_bwd_out[4]`` exceed the 320 ps slew limit, up to 344 ps. The
-ECO engine's timing view gives these pins a slow edge of their own (its output table for ``bnd_bwd_out[19]``
-starts at 31.6 fF, the engine's own wire from its output buffer to the pin), and the kit update's 10% more
-capacitance takes them over the limit with the top's load. A buffer at each pin in the top left the slews as they
-were and was taken back. The routed repair's design repair, before it was switched off, buffered nets into and over the engines for
-sharper edges and may have covered these pins; that was not checked. One attempt was made, so the item is left open and not listed as pending.
+ECO engines' outputs ``bnd_bwd_out[19]`` and ``bnd_bwd_out[4]`` exceed the 320 ps slew limit, up to 344 ps. The ECO
+engine's timing view gives these pins a slow edge of their own (its output table for ``bnd_bwd_out[19]`` starts at
+31.6 fF, the engine's own wire from its output buffer to the pin), and the kit update's 10% more capacitance takes
+them over the limit with the top's load. A buffer at each pin in the top left the slews as they were and was taken
+back. The routed repair's design repair, before it was switched off, buffered nets into and over the engines for
+sharper edges and may have covered these pins; that was not checked. One attempt was made, so the item is left open
+and not listed as pending.
 
 The engine's cell area fell by 249 um\ :sup:`2` (4.5%) and the top's by 442 um\ :sup:`2` (14%); power moved by under
 1 mW at each level, since a hold buffer switches only with its data. The ECO now changes more than before (937 and

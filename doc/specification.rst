@@ -624,10 +624,19 @@ pointer and count follow that copy one cycle late. The count is then at most one
 on the safe side. The register port's inputs reach only a few gates before their registers, well inside the 2.5 ns
 left of the ``reg_clk`` period.
 
-Every engine port except clock and scan is registered inside the engine next to its pin, and every top register
-that meets an engine port stands in the spine next to that engine's pins. The engine's budget is therefore set at
-500 ps outside the engine for every input and output, which leaves 641 ps inside for a pin register's input path
-and its clock-to-output path, and the same in the top for the short wire to the neighbouring spine register.
+Every engine port except clock and scan is registered inside the engine, in most cases next to its pin (see
+below), and every top register that meets an engine port stands in the spine next to that engine's pins. The
+engine's budget is therefore set at 500 ps outside the engine for every input and output, which leaves 641 ps
+inside for a pin register's input path and its clock-to-output path, and the same in the top for the short wire to
+the neighbouring spine register.
+
+Placement does not hold every engine output register and its port buffer next to the pin: some stand up to 85 um
+from their pin on the block's edge, and the long wire from the port buffer then slows the port's edge. With the
+constraints' 10 fF load the engine's worst port reached 384 ps on the installed kit and 410 ps after the kit
+update, against the 320 ps slew limit, and the top, which reads the engine's timing view, saw such a port at 344 ps
+after the kit update. After routing, at both levels and again after the kit update's ECO, each output whose port
+slew at that load exceeds the slew stage's target (290 ps in the engine, 270 ps in the top) gets a buffer halfway
+between its driver and the port, which splits the wire in two.
 
 Floorplan
 ---------

@@ -41,8 +41,7 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PARTIAL_TABLE=$(ECO_PARTIAL_TABLE)
 ECO_ENGINE_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ECO_ENGINE_WORK)
 ECO_TOP_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_WORK)
-ECO_TCL := $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_procs.tcl $(ECO_SCRIPTS)/eco_weak_drivers.tcl \
-  $(ECO_SCRIPTS)/eco_ports.tcl
+ECO_TCL := $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_procs.tcl $(ECO_SCRIPTS)/eco_weak_drivers.tcl
 
 # Content keys of the ECO's stages, as flow/flow.mk keys the flow's: the level's settings and constraints, the
 # stock flow, the updated kit copy and the ECO's command line, with each stage's own scripts and inputs
@@ -82,20 +81,22 @@ define eco_count_banned
 endef
 
 # Engine ECO, from the start database to 5_route.odb
-# The port stage splits each long wire from a port buffer to an output port whose slew, with the constraints' port
-# load, is over the slew target: the engine's view gave two ports 344 ps at the top against the 320 ps limit.
-# The flow's slew stage follows, as after the first route: detailed routes around the SRAMs' pins left hold
-# buffers at 334 ps against the 320 ps limit, which only a resize timed on the extracted wire cures. A delay cell
-# that a repair took as a plain buffer has no larger size, so the last stage swaps such a driver for a buffer.
+# The flow's stages after routing follow, as after the first route. The port stage splits each long wire from a
+# port buffer to an output port whose slew, with the constraints' port load, is over the slew target: the ECO
+# engine's view had given two ports 344 ps at the top against the 320 ps limit. The slew stage resizes drivers:
+# detailed routes around the SRAMs' pins left hold buffers at 334 ps against the 320 ps limit, which only a resize
+# timed on the extracted wire cures. A delay cell that a repair took as a plain buffer has no larger size, so the
+# last stage swaps such a driver for a buffer.
 $(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) \
-  $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
+  $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/port_splits.tcl \
+  $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_ENGINE_RESULTS)
 	cp $(ECO_START_ENGINE) $(ECO_ENGINE_RESULTS)/5_eco_start.odb
 	cp $(basename $(ECO_START_ENGINE)).sdc $(ECO_ENGINE_RESULTS)/5_eco_start.sdc
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(call eco_check_kit,$(ECO_ENGINE_LOGS)/5_eco.log)
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
-	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_ports.tcl RUN_LOG_NAME_STEM=5_3_ports
+	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/port_splits.tcl RUN_LOG_NAME_STEM=5_3_ports
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_ENGINE_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_weak_drivers.tcl RUN_LOG_NAME_STEM=5_5_weak
 
@@ -126,14 +127,15 @@ $(ECO_ENGINE_ABSTRACT)/det_engine_slow.lib $(ECO_ENGINE_ABSTRACT)/det_engine_fas
 
 # Top ECO on the ECO engine's views
 $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_ENGINE_ABSTRACT)/det_engine.lef $(ECO_ENGINE_WORK)/chains.json \
-  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
+  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/port_splits.tcl \
+  $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_START_TOP) $(ECO_TOP_RESULTS)/5_eco_start.odb
 	cp $(basename $(ECO_START_TOP)).sdc $(ECO_TOP_RESULTS)/5_eco_start.sdc
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco.tcl RUN_LOG_NAME_STEM=5_eco
 	$(call eco_check_kit,$(ECO_TOP_LOGS)/5_eco.log)
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
-	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_ports.tcl RUN_LOG_NAME_STEM=5_3_ports
+	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/port_splits.tcl RUN_LOG_NAME_STEM=5_3_ports
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(ECO_SCRIPTS)/eco_weak_drivers.tcl RUN_LOG_NAME_STEM=5_5_weak
 

@@ -1,19 +1,20 @@
-# Output ports after the ECO
-# Placement put some of the engine's port buffers beside their logic, up to 85 um from their port on the block's
-# edge, so that the buffer drives a long wire to the port. The top reads the engine through its timing view, which
-# gives the slew at an output port from the port buffer's table at the wire's whole capacitance. On the updated
-# kit's wires the views of two such ports, bnd_bwd_out[19] and [4], gave up to 344 ps at the top against the
-# 320 ps limit; on the engine's extracted wires the slew at the port itself, with the constraints' 10 fF port load,
-# was 410 ps. A larger port buffer does not cure it, since the wire's own resistance then still leaves 313 ps. This
-# stage splits each such wire. For each output port whose slew, with the constraints' port load, exceeds
-# ECO_SLEW_TARGET_PS at any corner, it puts a buffer halfway between the port's driver and the port, takes the
-# smallest buffer whose port slew meets the target on the placement's wire estimate, legalizes the new buffers
-# alone, routes the changed nets and extracts again. Routing the new wires can slow a neighbouring port (one went
-# from 287 to 294 ps), so a second round splits such a port too, or takes the next size for a split already made.
-# A port that is still over the target is reported.
+# Port splits on the routed database
+# Placement puts some of the engine's port buffers beside their logic, up to 85 um from their port on the block's
+# edge, so that the buffer drives a long wire to the port. On the engine's extracted wires the slew at such a port,
+# with the constraints' 10 fF port load, came to 384 ps on the installed kit and 410 ps on the updated one, against
+# the 320 ps limit; the engine's own electrical check, which reports cell pins, did not show it. The top reads the
+# engine through its timing view, which gives the slew at an output port from the port buffer's table at the
+# wire's whole capacitance: on the updated kit two such ports came to 344 ps at the top. A larger port buffer does
+# not cure it, since the wire's own resistance still leaves 313 ps with the largest one. This stage splits each
+# such wire. For each output port whose slew, with the constraints' port load, exceeds ECO_SLEW_TARGET_PS at any
+# corner, it puts a buffer halfway between the port's driver and the port, takes the smallest buffer whose port
+# slew meets the target on the placement's wire estimate, legalizes the new buffers alone, routes the changed nets
+# and extracts again. Routing the new wires can slow a neighbouring port (one went from 287 to 294 ps), so a second
+# round splits such a port too, or takes the next size for a split already made. A port that is still over the
+# target is reported. The flow runs it after the routed timing repair at both levels, and the ECO after its own.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [info script]] eco_procs.tcl]
+source [file join [file dirname [info script]] .. .. eco scripts eco_procs.tcl]
 set ::eco_step_start [clock seconds]
 load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)

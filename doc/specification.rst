@@ -633,10 +633,13 @@ the neighbouring spine register.
 Placement does not hold every engine output register and its port buffer next to the pin: some stand up to 85 um
 from their pin on the block's edge, and the long wire from the port buffer then slows the port's edge. With the
 constraints' 10 fF load the engine's worst port reached 384 ps on the installed kit and 410 ps after the kit
-update, against the 320 ps slew limit, and the top, which reads the engine's timing view, saw such a port at 344 ps
-after the kit update. After routing, at both levels and again after the kit update's ECO, each output whose port
-slew at that load exceeds the slew stage's target (290 ps in the engine, 270 ps in the top) gets a buffer halfway
-between its driver and the port, which splits the wire in two.
+update, against the 320 ps slew limit. The top loads these ports with less: through the engine's timing view, the
+original top's worst engine pin is at 298 ps, but after the kit update two of them came to 344 ps. The kit update's
+ECO therefore splits, at both levels, each output wire whose port slew at the 10 fF load exceeds the slew stage's
+target (290 ps in the engine, 270 ps in the top): a buffer halfway between its driver and the port. The original
+layouts keep their wires. The same stage in the original flow split seven engine ports (worst 384 ps to 125 ps),
+but the top rebuilt on the new engine views came out with its gated clock branches up to 80 ps apart, and the flat
+skew rose from 59.6 to 85.1 ps, over the 80 ps that release 1.1 aims for.
 
 Floorplan
 ---------

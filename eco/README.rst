@@ -9,9 +9,9 @@ and stream.
 The ECO runs as a stage of the flow, through its ``run`` target, with ``PLATFORM_DIR`` and ``KIT_DIR`` set to
 the updated copy of the kit (``build/kit_update/asap7``). The libraries of each corner, the layer RC, the
 extraction rules and the cells kept out of repair are therefore those of the update. After the ECO's own routing,
-the flow's timing repair on the routed wires (``ROUTED_REPAIR_TCL``), its port splits and its slew stage run as
-after the first route, with the ECO's margins. The flow's own finish and stream steps then make ``6_final.*`` from the ECO's
-``5_route.odb``.
+the flow's timing repair on the routed wires (``ROUTED_REPAIR_TCL``) and its slew stage run as after the first
+route, with the ECO's margins, and between them the ECO's port splits (``flow/scripts/port_splits.tcl``). The
+flow's own finish and stream steps then make ``6_final.*`` from the ECO's ``5_route.odb``.
 
 Running it
 ----------
@@ -129,12 +129,13 @@ What the ECO does
    extraction as above.
 8. The stage fails, and leaves ``5_eco_3_routed.odb`` for a look, if the changes exceed the budget, a banned
    instance is left, or setup or hold slack is negative. Otherwise it writes ``5_route.odb`` and ``5_route.sdc``.
-9. The flow's stages after routing run on ``5_route.odb``, as after the first route: the timing repair on the
-   extracted routed wires, with the ECO's margins; the port splits, which put a buffer halfway along each wire
-   from a port buffer to an output port whose slew, with the constraints' 10 fF port load, exceeds
-   ``ECO_SLEW_TARGET_PS``; the slew stage, which upsizes a driver whose slew on the extracted wire exceeds
-   ``ECO_SLEW_TARGET_PS``; and the ECO's own weak-driver stage, which swaps a delay cell that a repair took as a
-   plain buffer, and that still drives over the target, for a buffer. Each routes its nets again.
+9. Stages on the routed ``5_route.odb`` follow: the flow's timing repair on the extracted routed wires, as after
+   the first route, with the ECO's margins; the port splits, which put a buffer halfway along each wire from a
+   port buffer to an output port whose slew, with the constraints' 10 fF port load, exceeds
+   ``ECO_SLEW_TARGET_PS`` (the original layouts do not run this stage); the flow's slew stage, which upsizes a
+   driver whose slew on the extracted wire exceeds ``ECO_SLEW_TARGET_PS``; and the ECO's own weak-driver stage,
+   which swaps a delay cell that a repair took as a plain buffer, and that still drives over the target, for a
+   buffer. Each routes its nets again.
 10. The flow's finish and stream steps write ``6_final.*``. For the engine, the abstract LEF and the Liberty
     views of the slow, typical and fast corners are then written, one corner a session, from the engine's views
     SDC.

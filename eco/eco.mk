@@ -81,12 +81,13 @@ define eco_count_banned
 endef
 
 # Engine ECO, from the start database to 5_route.odb
-# The flow's stages after routing follow, as after the first route. The port stage splits each long wire from a
-# port buffer to an output port whose slew, with the constraints' port load, is over the slew target: the ECO
-# engine's view had given two ports 344 ps at the top against the 320 ps limit. The slew stage resizes drivers:
-# detailed routes around the SRAMs' pins left hold buffers at 334 ps against the 320 ps limit, which only a resize
-# timed on the extracted wire cures. A delay cell that a repair took as a plain buffer has no larger size, so the
-# last stage swaps such a driver for a buffer.
+# The flow's routed timing repair follows, as after the first route. The port stage then splits each long wire
+# from a port buffer to an output port whose slew, with the constraints' port load, is over the slew target: the
+# ECO engine's view had given two ports 344 ps at the top against the 320 ps limit (the original layouts keep their
+# wires, as the specification says). The flow's slew stage resizes drivers: detailed routes around the SRAMs' pins
+# left hold buffers at 334 ps against the 320 ps limit, which only a resize timed on the extracted wire cures. A
+# delay cell that a repair took as a plain buffer has no larger size, so the last stage swaps such a driver for a
+# buffer.
 $(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) \
   $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/port_splits.tcl \
   $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)

@@ -73,13 +73,11 @@ $(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb \
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(call engine_key,5_1_grt,$(FLOW_SCRIPTS)/grt_post.tcl)
 	$(ENGINE_FLOW) do-5_1_grt
 
-# Routing, then timing repair, port splits and the slew ECO on the extracted routed wires
+# Routing, then timing repair and the slew ECO on the extracted routed wires
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb \
-  $(call engine_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/port_splits.tcl \
-  $(FLOW_ROOT)/eco/scripts/eco_procs.tcl $(FLOW_SCRIPTS)/eco_slew.tcl)
+  $(call engine_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl)
 	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
-	$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/port_splits.tcl RUN_LOG_NAME_STEM=5_3_ports
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(ENGINE_RESULTS)/6_final.def: $(ENGINE_RESULTS)/5_route.odb $(call engine_key,6_final)
@@ -183,11 +181,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top_key,5_1_grt,$(FL
 	$(TOP_FLOW) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
-  $(call top_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/port_splits.tcl \
-  $(FLOW_ROOT)/eco/scripts/eco_procs.tcl $(FLOW_SCRIPTS)/eco_slew.tcl)
+  $(call top_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
-	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/port_splits.tcl RUN_LOG_NAME_STEM=5_3_ports
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(TOP_RESULTS)/6_final.def: $(TOP_RESULTS)/5_route.odb $(call top_key,6_final,$(FLOW_SCRIPTS)/top_final_rc.tcl)

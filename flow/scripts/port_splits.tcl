@@ -11,7 +11,8 @@
 # slew meets the target on the placement's wire estimate, legalizes the new buffers alone, routes the changed nets
 # and extracts again. Routing the new wires can slow a neighbouring port (one went from 287 to 294 ps), so a second
 # round splits such a port too, or takes the next size for a split already made. A port that is still over the
-# target is reported. The flow runs it after the routed timing repair at both levels, and the ECO after its own.
+# target is reported. The kit update's ECO runs it at both levels after its routed timing repair. The original
+# layouts do not run it (see the specification's section Port budgets).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] .. .. eco scripts eco_procs.tcl]

@@ -15,18 +15,18 @@ det_engine,timed_endpoints,25980
 det_engine,wire_length_um,329726
 det_engine_eco,bench_latency_cycles,140
 det_engine_eco,bench_pass_cycles,4747
-det_engine_eco,cell_area_um2,6156.23
+det_engine_eco,cell_area_um2,6158.68
 det_engine_eco,core_area_um2,23172.8
 det_engine_eco,die_area_um2,23835
 det_engine_eco,excepted_endpoints,0
 det_engine_eco,exceptions,2
 det_engine_eco,hold_slack_ns,0.010065
 det_engine_eco,period_ns,1.176
-det_engine_eco,power_mw,48.9238
-det_engine_eco,setup_slack_ns,0.031063
+det_engine_eco,power_mw,48.9198
+det_engine_eco,setup_slack_ns,0.031065
 det_engine_eco,synth_cells,32313
 det_engine_eco,timed_endpoints,25980
-det_engine_eco,wire_length_um,354836
+det_engine_eco,wire_length_um,354450
 trellis_det,bench_pass_cycles,4767
 trellis_det,cell_area_um2,2670.47
 trellis_det,core_area_um2,206229
@@ -42,16 +42,16 @@ trellis_det,synth_cells,8847
 trellis_det,timed_endpoints,22714
 trellis_det,wire_length_um,433916
 trellis_det_eco,bench_pass_cycles,4767
-trellis_det_eco,cell_area_um2,2799.7
+trellis_det_eco,cell_area_um2,2767.65
 trellis_det_eco,core_area_um2,206229
 trellis_det_eco,die_area_um2,216182
 trellis_det_eco,excepted_endpoints,440
 trellis_det_eco,exceptions,18
-trellis_det_eco,hold_slack_ns,0.012752
+trellis_det_eco,hold_slack_ns,0.012749
 trellis_det_eco,max_delays_ns,1.176
 trellis_det_eco,period_ns,1.176
 trellis_det_eco,power_mw,395.211
-trellis_det_eco,setup_slack_ns,0.113292
+trellis_det_eco,setup_slack_ns,0.114734
 trellis_det_eco,synth_cells,8847
 trellis_det_eco,timed_endpoints,22714
-trellis_det_eco,wire_length_um,434408
+trellis_det_eco,wire_length_um,435220

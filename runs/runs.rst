@@ -188,3 +188,53 @@ the cause and the fix of each run that decided something.
      - none
      - 0 judged markers
      - as above
+   * - release 1.0.1 (``runs/release_1_0_1.rst``)
+     - c6dba66
+     - all four levels
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS at each
+     - as release 1.0
+     - 0
+     - as release 1.0
+     - none
+     - 0 judged markers
+     - as release 1.0
+   * - release 1.1 (``runs/release_1_1.rst``; flow of ``runs/hold_recovery.rst``)
+     - fae29d2
+     - det_engine
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +133.6 ps
+     - 0
+     - +10.0 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 5,262 um\ :sup:`2` (36,756 cells), 993 hold buffers
+   * - release 1.1
+     - fae29d2
+     - trellis_det
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +138.2 ps (flat +124.0 ps)
+     - 0
+     - +10.6 ps (FF, flat +10.0 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,670 um\ :sup:`2` (17,584 cells) and 8 engines, 763 hold buffers
+   * - release 1.1, kit-update ECO (``runs/kit_update_eco.rst``)
+     - fae29d2
+     - det_engine
+     - ECO on the release 1.1 database, SIGNOFF PASS with ``--release``
+     - +31.1 ps
+     - 0
+     - +10.1 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 6,159 um\ :sup:`2` (51,365 cells), 2.61% changed beyond the replacements
+   * - release 1.1, kit-update ECO (``runs/kit_update_eco.rst``)
+     - fae29d2
+     - trellis_det
+     - ECO on the release 1.1 database, SIGNOFF PASS with ``--release``
+     - +114.7 ps (flat +31.0 ps)
+     - 0
+     - +12.7 ps (FF, flat +10.1 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,768 um\ :sup:`2` (19,093 cells) and 8 ECO engines, 1.60% changed beyond the replacements

@@ -50,7 +50,7 @@ trellis_det_eco,exceptions,18
 trellis_det_eco,hold_slack_ns,0.012749
 trellis_det_eco,max_delays_ns,1.176
 trellis_det_eco,period_ns,1.176
-trellis_det_eco,power_mw,395.211
+trellis_det_eco,power_mw,395.178
 trellis_det_eco,setup_slack_ns,0.114734
 trellis_det_eco,synth_cells,8847
 trellis_det_eco,timed_endpoints,22714

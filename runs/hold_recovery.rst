@@ -233,12 +233,12 @@ would save them; it was not tried.
 Results
 -------
 
-The new layouts were judged by whole sign-off runs with ``--record`` on 2026-12-24, the engine (ended 00:58) and
-the ECO engine (ended 01:59) first and then the two tops (ended 02:01 and 03:19), and by ``make own-checks`` (ended
-02:13) and the checks of ``make eco-own-checks`` on the same layouts, run as its two commands: the checks that read
-the ECO top's parasitics while its run was still in DRC (ended 03:10), and the summed drop, which needs that run's
-report, at 03:25 (2.06%, passing). The release 1.0 figures are those of its release runs, which the clean run of
-release 1.0.1 reproduced (``runs/release_1_0_1.rst``).
+The new layouts of commit a383265 were judged by whole sign-off runs with ``--record`` on 2026-12-24, the engine
+(ended 00:58) and the ECO engine (ended 01:59) first and then the two tops (ended 02:01 and 03:19), and by ``make
+own-checks`` (ended 02:13) and the checks of ``make eco-own-checks`` on the same layouts, run as its two commands:
+the checks that read the ECO top's parasitics while its run was still in DRC (ended 03:10), and the summed drop,
+which needs that run's report, at 03:25 (2.06%, passing). The release 1.0 figures are those of its release runs,
+which the clean run of release 1.0.1 reproduced (``runs/release_1_0_1.rst``).
 
 .. list-table:: Before (release 1.0) and after (this flow), original delivery
    :header-rows: 1
@@ -374,12 +374,35 @@ engine's timing view gives these pins a slow edge of their own (its output table
 31.6 fF, the engine's own wire from its output buffer to the pin), and the kit update's 10% more capacitance takes
 them over the limit with the top's load. A buffer at each pin in the top left the slews as they were and was taken
 back. The routed repair's design repair, before it was switched off, buffered nets into and over the engines for
-sharper edges and may have covered these pins; that was not checked. One attempt was made, so the item is left open
-and not listed as pending.
+sharper edges and may have covered these pins; that was not checked. The next section gives the cause and the
+fix.
 
 The engine's cell area fell by 249 um\ :sup:`2` (4.5%) and the top's by 442 um\ :sup:`2` (14%); power moved by under
 1 mW at each level, since a hold buffer switches only with its data. The ECO now changes more than before (937 and
 650 instances against 203 and 0), within the 4% bar.
 
-Not done here: the clean ``make signoff`` run with ``--release`` of release 1.1, and the move of the README's
-tables, the integration notes and the ECO record to it.
+The updated top's electrical failure
+------------------------------------
+
+The failing pins sat on the ECO engine's output nets, and the engine's own slews at its ports showed the cause.
+Placement does not hold every engine output register and its port buffer next to the pin, and for some ports the
+port buffer drives a wire of up to 85 um to the pin on the block's edge. With the constraints' 10 fF port load,
+the ECO engine's worst port came to 410 ps (``bnd_bwd_out[19]``), and 21 ports were over the slew stage's 290 ps
+target; the original engine's worst was 384 ps. The top's timing view gives such a pin that slow edge, and the
+10% more wire capacitance of the kit update took 16 top pins on two of those nets over 320 ps.
+
+The kit update's ECO now splits each such wire after its routed repair (``flow/scripts/port_splits.tcl``, stage
+``5_3_ports`` of ``eco/eco.mk``): a buffer halfway between the port buffer and the port, for each output whose slew
+at the 10 fF load is over the slew stage's target (290 ps in the engine, 270 ps in the top). In the ECO engine the
+21 ports came to 87 to 159 ps; the ECO top split none. The updated top's ``electrical`` check then passed, its
+worst pin at 274.7 ps (``u_engine3/bnd_fwd_in[1]``), and its routed repair, which had added 524 buffers when the
+new engine's edges were slow, added 185.
+
+The same splits in the original flow were tried and taken back: they split seven engine ports (384 ps to 125 ps),
+but the top rebuilt on the new engine views came out with its gated clock branches up to 80 ps apart, and the flat
+skew rose from 59.6 to 85.1 ps, over the 80 ps target. The original layouts therefore keep their wires; the
+original top loads those engine ports to 298 ps at most, under the limit. The specification gives the rule
+(section *Port budgets*).
+
+The final figures of both deliveries, from the clean ``make signoff`` run of release 1.1, are in the run record
+*Release 1.1*.

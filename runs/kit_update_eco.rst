@@ -183,6 +183,72 @@ hold buffers, a rebuilt AO22 and the heavier wires meet. Both still meet the lim
 ``frozen`` check, with ports, pins, pin order, outline and clock tree kept, passed at both levels; its figures at
 the top were 2,052 cells added, 721 removed, 60 resized and 3 moved, which are the replacements alone.
 
+Release 1.1
+-----------
+
+Release 1.1 runs the same ECO stage on the new original layouts of the hold recovery (``runs/hold_recovery.rst``),
+with two changes that a report asked for: the flow's timing repair on the extracted routed wires runs after the
+ECO's own routing (to 20 ps of setup and 8 ps of hold), and the port splits run between that repair and the slew
+stage (``eco/README.rst``, step 9). The figures below come from the clean ``make signoff`` run of release 1.1
+(commit fae29d2, run record *Release 1.1*): its ``make eco-count`` and the ECO's stage logs.
+
+.. list-table:: Changes of release 1.1 beyond the replacements
+   :header-rows: 1
+
+   * - Level
+     - Start instances
+     - Replaced
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Changed, share
+   * - det_engine
+     - 36,761
+     - 9,970 (804 swapped, 9,166 rebuilt into 23,379 cells)
+     - 396
+     - 0
+     - 391
+     - 247
+     - 958, 2.61% (limit 4%)
+   * - trellis_det
+     - 17,592
+     - 793 (76 swapped, 717 rebuilt into 2,041 cells)
+     - 185
+     - 0
+     - 96
+     - 1
+     - 281, 1.60% (limit 4%)
+
+In the engine the replacements took setup from +111.5 ps (start, updated wires) to -217.1 ps, sizing the
+replacements brought it to -85.4 ps, and three setup rounds to +10.2 ps (936 changes); after the ECO's routing it
+stood at +22.9 ps. Release 1.0's engine had needed 195 changes from -76.5 ps after sizing; why the new start needs
+more was not analysed beyond these figures. In the top the replacements cost 34 ps (+137.6 to +103.7 ps) and needed
+no repair on global routes; the repair on the extracted wires then found one slew violation and added 185 buffers
+and resized 95 cells for it, which is most of the top's count. That repair was not narrowed to the violating net.
+
+.. list-table:: Stages on the ECO's routed database, release 1.1
+   :header-rows: 1
+
+   * - Stage
+     - det_engine
+     - trellis_det
+   * - timing repair on the routed wires
+     - no change (setup +22.9 ps, hold +9.9 ps, 1,001 hold buffers)
+     - no change (setup +106.4 ps, hold +12.9 ps, 763 hold buffers)
+   * - port splits
+     - 21 wires split, 290 to 410 ps before, 87 to 159 ps after (``bnd_bwd_out[19]`` 410.2 to 152.1 ps)
+     - none over 270 ps
+   * - slew stage
+     - 1 driver over 290 ps resized (291.9 to 208.6 ps)
+     - 2 drivers over 270 ps resized (305.0 and 307.0 ps to 168.8 and 207.8 ps)
+   * - weak drivers
+     - none
+     - none
+
+The updated figures of release 1.1 against those of release 1.0.1, with each level's verdict, are in the run record
+*Release 1.1*.
+
 Not run or open
 ---------------
 

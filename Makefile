@@ -15,7 +15,7 @@ CHECK_BUILD := build/check
 PYTHON ?= python3
 
 .PHONY: all model model-check test test-function test-mutants test-floorplan-check test-content-keys test-eco-cases test-flow \
-  test-hold-count \
+  test-hold-count test-dont-use \
   test-early \
   signoff help
 
@@ -63,6 +63,9 @@ test-content-keys:
 test-hold-count:
 	$(PYTHON) tests/cases/hold_count/run_cases.py
 
+test-dont-use:
+	$(PYTHON) tests/cases/dont_use/run_cases.py --dont-use $(DONT_USE_PATTERNS)
+
 # Engine through global placement, equivalence and floorplan check
 test-flow: flow-ci equiv-engine
 	$(PYTHON) scripts/check_floorplan.py --level det_engine --unstitched --def $(ENGINE_WORK)/reports/3_3_place_gp/det_engine.def
@@ -84,7 +87,7 @@ test-eco-cases: kit-update-replacements-test eco-count-test test-pin-order
 	@echo "summary cases: 2 passed, 0 failed"
 
 test: model-check test-function test-mutants test-floorplan-check test-content-keys kit-update-test test-eco-cases \
-  test-hold-count test-flow test-early
+  test-hold-count test-dont-use test-flow test-early
 
 # Whole sign-off of both deliveries
 # Each step leaves its verdict in build/summary, and a failed step does not stop the others, so the last lines
@@ -109,7 +112,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-summary
 
 signoff-original:
-	$(call summary_step,original-build,$(MAKE) --no-print-directory route-engine abstract-engine route-top views handoff-original)
+	$(call summary_step,original-build,$(MAKE) --no-print-directory route-engine abstract-engine route-top clock-branches views handoff-original)
 	$(call summary_step,original-det_engine,$(SIGNOFF) run signoff/det_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call summary_step,original-trellis_det,$(SIGNOFF) run signoff/trellis_det.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS))
 	$(call summary_step,original-own-checks,$(MAKE) --no-print-directory -k own-checks)

@@ -33,11 +33,15 @@ CELL_LEFS := $(foreach vt,$(VT_TAGS),$(KIT_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a
 # 25 ps port hold takes one or two cells in place of a chain of four. The SLVT ones stay out, since the kit update
 # bans SLVT cells below x2. HB1xp67 stays out too: with no more delay than a BUFx2, setup and slew repair took it
 # as a small buffer (1,293 of the top's repair buffers), and one of them drove 346 ps against the 320 ps limit. The
-# patterns name each first letter, because a pattern cannot leave one name out.
+# patterns name each first letter, because a pattern cannot leave one name out. The clock gates stay off the
+# layout's list, since the RTL instantiates them and no repair adds one.
 XP_FAMILIES := A B C D E F G I J K L M N O P Q R S T U V W X Y Z HA HB1
 SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(family)*xp*_ASAP7*) HB*xp*_ASAP7_75t_SL \
-  DFFHQx4* SDFL* ICG*
+  DFFHQx4* SDFL*
+
+# Don't-use list of the floorplan's timing repair
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/floorplan_dont_use.tcl
 
 # Sources
 RTL_COMMON := $(sort $(wildcard $(FLOW_ROOT)/rtl/common/*.sv))

@@ -43,7 +43,8 @@ $(ENGINE_RESULTS)/1_synth.odb: $(ENGINE_NETLIST) $(call engine_key,1_synth)
 	$(ENGINE_FLOW) do-1_synth
 
 $(ENGINE_RESULTS)/2_1_floorplan.odb: $(ENGINE_RESULTS)/1_synth.odb \
-  $(call engine_key,2_1_floorplan,$(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
+  $(call engine_key,2_1_floorplan,$(FLOW_SCRIPTS)/engine_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl \
+  $(FLOW_SCRIPTS)/floorplan_dont_use.tcl)
 	$(ENGINE_FLOW) do-2_1_floorplan
 
 # The steps are named one by one, because the stock flow would judge its own files by date.
@@ -60,7 +61,8 @@ $(ENGINE_RESULTS)/3_3_place_gp.odb: $(ENGINE_RESULTS)/2_floorplan.odb \
 $(ENGINE_WORK)/chains.json: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	test -s $@
 
-$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb $(call engine_key,3_place)
+$(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb \
+  $(call engine_key,3_place,$(FLOW_SCRIPTS)/port_buffers.tcl)
 	$(ENGINE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Engine clock tree
@@ -153,7 +155,8 @@ $(TOP_RESULTS)/1_synth.odb: $(TOP_NETLIST) $(call top_key,1_synth)
 	$(TOP_FLOW) do-1_synth
 
 $(TOP_RESULTS)/2_1_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(ENGINE_ABSTRACT)/det_engine.lef \
-  $(call top_key,2_1_floorplan,$(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl)
+  $(call top_key,2_1_floorplan,$(FLOW_SCRIPTS)/top_pins.tcl $(FLOW_SCRIPTS)/scan_swap.tcl \
+  $(FLOW_SCRIPTS)/floorplan_dont_use.tcl)
 	$(TOP_FLOW) do-2_1_floorplan
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/2_1_floorplan.odb \
@@ -173,7 +176,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call top_key,3_pla
 # Top clock tree
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
   $(call top_key,4_cts,$(FLOW_SCRIPTS)/top_cts_pre.tcl $(FLOW_SCRIPTS)/top_cts_post.tcl \
-  $(FLOW_SCRIPTS)/scan_order.tcl)
+  $(FLOW_SCRIPTS)/scan_order.tcl $(FLOW_SCRIPTS)/clock_procs.tcl)
 	$(TOP_FLOW) do-4_1_cts do-4_cts
 
 # Top routing, fill and stream
@@ -228,6 +231,26 @@ $(TOP_WORK)/reports/final/summary.txt: $(TOP_RESULTS)/6_final.def \
   $(call top_key,report_final,$(FLOW_SCRIPTS)/report_final.tcl)
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_final.tcl RUN_LOG_NAME_STEM=report_final \
 	  FINAL_REPORT_DIR=$(TOP_WORK)/reports/final
+
+# Clock arrival of each gated branch of the top, beside the engines'
+$(TOP_WORK)/reports/clock_branches.txt: $(TOP_RESULTS)/6_final.def \
+  $(call top_key,clock_branches,$(FLOW_SCRIPTS)/report_clock_branches.tcl $(FLOW_SCRIPTS)/clock_procs.tcl)
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/report_clock_branches.tcl RUN_LOG_NAME_STEM=clock_branches \
+	  BRANCH_STAGE=6_final BRANCH_REPORT=$@
+	cat $@
+
+.PHONY: clock-branches
+clock-branches: $(TOP_WORK)/reports/clock_branches.txt
+
+# Cells of the layout's don't-use list in each stage's database of both levels
+DONT_USE_STAGES := 1_synth 2_1_floorplan 2_floorplan 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final
+count_dont_use = $(foreach stage,$(DONT_USE_STAGES),$(1) run RUN_SCRIPT=$(FLOW_SCRIPTS)/count_dont_use.tcl \
+  RUN_LOG_NAME_STEM=dont_use_$(stage) COUNT_DB=$(2)/$(stage).odb COUNT_STAGE=$(3)/$(stage) | grep "^dont-use:" &&) true
+
+.PHONY: dont-use-stages
+dont-use-stages: $(ENGINE_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.def
+	$(call count_dont_use,$(ENGINE_FLOW),$(ENGINE_RESULTS),det_engine)
+	$(call count_dont_use,$(TOP_FLOW),$(TOP_RESULTS),trellis_det)
 
 report-engine: $(ENGINE_WORK)/reports/final/summary.txt
 report-top: $(TOP_WORK)/reports/final/summary.txt

@@ -193,16 +193,16 @@ eco_report_slack "routed ECO, extracted"
 eco_step_done extract
 
 # Repair what is left on the extracted wires, and route again
-# Detailed routes can end longer than their global routes, so a few drivers may exceed their limit or a few
-# paths may miss. The repair here aims at zero slack, since the wires are final.
+# Detailed routes can end longer than their global routes, so a few paths may miss. The repair here aims at zero
+# slack, since the wires are final. A driver over its slew or capacitance limit is left to the slew ECO that
+# follows, which resizes that driver alone: design repair here, called for one slew violation at the top, also
+# buffered 185 nets over the engines for sharper edges that no limit asks for.
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$limits > 0 || [sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_eco_limits.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_eco_limits.rpt
+puts "ECO: $limits slew and capacitance violations on the extracted wires, left to the slew ECO"
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
   set_dont_touch [get_cells $clock_cells]
-  if {$limits > 0} {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  }
   eco_repair_setup 0
   set used [eco_report_changes "repair on extracted wires" $block $reference $replacements $budget]
   eco_repair_hold $block [expr {$budget - $used}] 0

@@ -40,7 +40,9 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # Placement
+# Each port's buffer is moved to its pin before the design repair (see the specification's port buffer rule).
 export PLACE_DENSITY = 0.62
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 

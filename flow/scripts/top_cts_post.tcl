@@ -10,42 +10,9 @@ source $::env(CLOCK_TREE_SDC)
 set_propagated_clock [all_clocks]
 
 # Read the engine's own insertion from its slow view
-# The view gives the earliest and latest register of the engine, so the mean of both stands for its registers.
-set text [read [open $::env(ENGINE_SLOW_VIEW)]]
-set clock_pin [string first "pin(\"clk\")" $text]
-set next_pin [string first "pin(" $text [expr {$clock_pin + 1}]]
-set latencies {}
-foreach arc {min_clock_tree_path max_clock_tree_path} {
-  set at [string first $arc $text $clock_pin]
-  if {$clock_pin < 0 || $at < 0 || ($next_pin > 0 && $at > $next_pin) ||
-      ![regexp -start $at {values\("([0-9.]+)[,"]} $text -> latency]} {
-    error "no $arc on clk in $::env(ENGINE_SLOW_VIEW)"
-  }
-  lappend latencies $latency
-}
-set engine_latency [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
+source [file join [file dirname [info script]] clock_procs.tcl]
+set engine_latency [engine_insertion $::env(ENGINE_SLOW_VIEW)]
 puts [format "Clock tree: engine registers %.1f ps behind the engine pin" $engine_latency]
-
-proc clock_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
-  set head "(clk ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "no clock arrival at [get_full_name $pin]"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Mean arrival over every fourth pin, which is close enough to steer by
-proc mean_arrival {names} {
-  set total 0.0
-  set count 0
-  for {set index 0} {$index < [llength $names]} {incr index 4} {
-    set total [expr {$total + [clock_arrival [get_pins [lindex $names $index]]]}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
 
 # Delay the earliest branch until every register group meets the latest
 # Each round puts delay cells at the head of the branch that lags most: ahead of both halves of the H-tree for
@@ -98,6 +65,47 @@ for {set round 0} {$round < 20} {incr round} {
   global_route -end_incremental
   set_dont_touch $cells
 }
+
+# Bring each gated branch to the engines' registers
+# The tree builder balances each gate's own registers, but not one gate against another: in release 1.1 the
+# gated branches' means lay from 359 to 400 ps at SS around the engines' 386 ps. Each round puts one delay cell
+# ahead of the clock pin of every gate whose registers lead the engines' by more than half a cell's delay. A
+# branch that lags the engines is left as it is and shows in the report.
+set gate_step_cell $::env(CLOCK_GATE_DELAY_CELL)
+set gate_cells {}
+set branches [gated_branches $block]
+for {set round 0} {$round < $::env(CLOCK_GATE_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  set target [expr {[mean_arrival $engine_pins] + $engine_latency}]
+  set early {}
+  set report {}
+  foreach gate [lsort -dictionary [dict keys $branches]] {
+    set lead [expr {$target - [mean_arrival [dict get $branches $gate]]}]
+    lappend report [format %.0f $lead]
+    if {$lead > $::env(CLOCK_GATE_STEP_PS) / 2.0} {
+      lappend early $gate
+    }
+  }
+  puts [format "Clock tree: gate round %d, engines' registers at %.1f ps, gates ahead of them by %s ps" \
+    $round $target [join $report " "]]
+  if {![llength $early]} {
+    break
+  }
+  global_route -start_incremental
+  foreach gate $early {
+    set inst [$block findInst $gate]
+    lassign [$inst getLocation] x y
+    set buffer [insert_buffer -buffer_cell $gate_step_cell -load_pins [get_pins $gate/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name clk_gate_delay \
+      -net_name clk_gate_delay]
+    lappend gate_cells [get_full_name [get_cells [expr {[catch {$buffer getName} text] ? [get_full_name $buffer] : $text}]]]
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+puts "Clock tree: [llength $gate_cells] delay cells ahead of the clock gates"
+set delay_cells [concat $delay_cells $gate_cells]
+
 if {[llength $delay_cells]} {
   set_dont_touch [get_cells $delay_cells]
 }
@@ -118,13 +126,20 @@ set_propagated_clock [all_clocks]
 # The scan inputs are then timed too, and the shift paths get their hold repair.
 unset_case_analysis [get_ports scan_en]
 
-# Order the scan chains by the tree's clock arrivals, then repair
+# Order the scan chains by the tree's clock arrivals
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_order.tcl]
-estimate_parasitics -placement
+
+# Repair on globally routed wires
+# The placement estimate prices the H-tree to the engines about 90 ps slower than routed, so the capture clock of
+# every engine input came out late and hold repair buffered 410 engine inputs that the routed wires did not need.
+global_route -allow_congestion
+estimate_parasitics -global_routing
 report_clock_skew
 repair_timing_helper
+global_route -start_incremental
 detailed_placement
-estimate_parasitics -placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

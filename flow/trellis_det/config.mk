@@ -69,6 +69,10 @@ export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
 export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_L
 export CLOCK_BALANCE_PS = 10
 export CLOCK_ENGINE_STEP_PS = 60
+# Each clock gate whose registers lead the engines' gets delay cells ahead of it, one a round.
+export CLOCK_GATE_DELAY_CELL = BUFx2_ASAP7_75t_R
+export CLOCK_GATE_STEP_PS = 15
+export CLOCK_GATE_ROUNDS = 6
 export BALANCE_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export BALANCE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SKIP_CTS_REPAIR_TIMING = 1

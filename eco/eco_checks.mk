@@ -69,7 +69,7 @@ ECO_OWN_CHECKS = $(MAKE) --no-print-directory -f $(ECO_CHECKS_ROOT)/scripts/chec
 
 eco-own-checks:
 	$(ECO_OWN_CHECKS) check-scan-shift check-xcheck check-flat-timing check-flat-timing-shift check-clock-tree check-outline \
-	  check-hold-buffers
+	  check-hold-buffers check-port-slew check-dont-use
 	$(PYTHON) $(ECO_CHECKS_ROOT)/scripts/summed_ir.py \
 	  --engine-report $(ECO_SIGNOFF_BUILD)/det_engine_eco/report.json --engine det_engine_eco \
 	  --top-report $(ECO_SIGNOFF_BUILD)/trellis_det_eco/report.json --top trellis_det_eco \

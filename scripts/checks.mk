@@ -24,9 +24,11 @@ CORE_RESET_CYCLES := 32
 PORT_RESET_CYCLES := 4
 # Hold slack at FF kept in flat timing, in both modes, from release 1.1 on
 FLAT_HOLD_TARGET_PS := 5
-# Hold buffers in each routed level, from release 1.1 on
-HOLD_BUFFERS_ENGINE := 1700
-HOLD_BUFFERS_TOP := 2200
+# Hold buffers in each routed level, from release 1.2 on
+HOLD_BUFFERS_ENGINE := 1000
+HOLD_BUFFERS_TOP := 450
+# Slew target of the engine's output ports, 90% of the 320 ps limit
+PORT_SLEW_TARGET_PS := 290
 
 # Routed levels and their sign-off runs
 CHECK_ENGINE_NETLIST ?= $(ENGINE_RESULTS)/6_final.v
@@ -56,10 +58,10 @@ TOP_CONTROL := --output '*_ready' --output '*_valid' --output '*_first' --output
 
 .PHONY: own-checks check-scan-shift check-scan-shift-engine check-scan-shift-top check-xcheck check-xcheck-engine \
   check-xcheck-top check-flat-timing check-flat-timing-shift check-clock-tree check-summed-ir check-outline \
-  check-hold-buffers test-own-checks
+  check-hold-buffers check-port-slew check-dont-use check-dont-use-engine check-dont-use-top test-own-checks
 
 own-checks: check-scan-shift check-xcheck check-flat-timing check-flat-timing-shift check-clock-tree check-summed-ir \
-  check-outline check-hold-buffers
+  check-outline check-hold-buffers check-port-slew check-dont-use
 
 # Scan shift through every chain
 check-scan-shift: check-scan-shift-engine check-scan-shift-top
@@ -123,6 +125,28 @@ check-hold-buffers:
 	$(PYTHON) $(CHECK_SCRIPTS)/count_hold_buffers.py $(CHECK_ENGINE_DEF) --level det_engine --max $(HOLD_BUFFERS_ENGINE)
 	$(PYTHON) $(CHECK_SCRIPTS)/count_hold_buffers.py $(CHECK_TOP_DEF) --level trellis_det --max $(HOLD_BUFFERS_TOP)
 
+# Engine output slews at the slow corner, on the extracted wires and with the constraints' port load
+# $(1) SPEF, $(2) extra flags, $(3) build folder
+define port_slew
+	$(PYTHON) $(CHECK_SCRIPTS)/port_slew.py --netlist $(CHECK_ENGINE_NETLIST) --top det_engine \
+	  --liberty "$(call cell_libs,SS) $(SRAM_LIBS)" --spef $(1) --sdc $(ENGINE_SDC) --max-slew-ps $(PORT_SLEW_TARGET_PS) \
+	  $(2) --timer "$(FLAT_TIMER)" --threads $(CHECK_THREADS) --work $(3)
+endef
+
+check-port-slew:
+	$(call port_slew,$(call CHECK_ENGINE_SPEF,SS),,$(CHECKS_BUILD)/port_slew)
+
+# Cells of the layout's don't-use list in each routed level
+DONT_USE_PATTERNS = $(foreach pattern,$(LAYOUT_DONT_USE_CELLS),'$(pattern)')
+
+check-dont-use: check-dont-use-engine check-dont-use-top
+
+check-dont-use-engine:
+	$(PYTHON) $(CHECK_SCRIPTS)/dont_use_cells.py --level det_engine --dont-use $(DONT_USE_PATTERNS) --def $(CHECK_ENGINE_DEF)
+
+check-dont-use-top:
+	$(PYTHON) $(CHECK_SCRIPTS)/dont_use_cells.py --level trellis_det --dont-use $(DONT_USE_PATTERNS) --def $(CHECK_TOP_DEF)
+
 # Top outline, channels, pin sides and layers of the routed top
 check-outline:
 	$(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py --level trellis_det --def $(CHECK_TOP_DEF) --lef $(ENGINE_ABSTRACT)/det_engine.lef
@@ -180,3 +204,14 @@ test-own-checks:
 	  --expect $(CHECK_CASES)/summed_ir/$(case)/expect -- $(PYTHON) $(CHECK_SCRIPTS)/summed_ir.py \
 	  --engine-report $(CHECK_CASES)/summed_ir/$(case)/engine_report.json \
 	  --top-report $(CHECK_CASES)/summed_ir/$(case)/top_report.json --max-percent $(IR_DROP_PERCENT) &&) true
+	@echo "cases: port slew, on the routed engine with its parasitics"
+	$(EXPECT) --name port_slew/low_target --expect $(CHECK_CASES)/port_slew/low_target/expect -- \
+	  $(call port_slew,$(call CHECK_ENGINE_SPEF,SS),--max-slew-ps 100,$(CASE_WORK)/port_slew_low_target)
+	$(PYTHON) $(CHECK_CASES)/port_slew/drop_port_nets.py --spef $(call CHECK_ENGINE_SPEF,SS) \
+	  --out $(CASE_WORK)/engine_no_port_nets.spef
+	$(EXPECT) --name port_slew/missing_port_nets --expect $(CHECK_CASES)/port_slew/missing_port_nets/expect -- \
+	  $(call port_slew,$(CASE_WORK)/engine_no_port_nets.spef,,$(CASE_WORK)/port_slew_missing_port_nets)
+	@echo "cases: don't-use cells"
+	$(foreach case,clean listed_cell no_components,$(EXPECT) --name dont_use/$(case) \
+	  --expect $(CHECK_CASES)/dont_use/$(case)/expect -- $(PYTHON) $(CHECK_SCRIPTS)/dont_use_cells.py --level $(case) \
+	  --dont-use $(DONT_USE_PATTERNS) --def $(CHECK_CASES)/dont_use/$(case)/layout.def &&) true

@@ -630,16 +630,19 @@ engine's budget is therefore set at 500 ps outside the engine for every input an
 inside for a pin register's input path and its clock-to-output path, and the same in the top for the short wire to
 the neighbouring spine register.
 
-Placement does not hold every engine output register and its port buffer next to the pin: some stand up to 85 um
-from their pin on the block's edge, and the long wire from the port buffer then slows the port's edge. With the
-constraints' 10 fF load the engine's worst port reached 384 ps on the installed kit and 410 ps after the kit
-update, against the 320 ps slew limit. The top loads these ports with less: through the engine's timing view, the
-original top's worst engine pin is at 298 ps, but after the kit update two of them came to 344 ps. The kit update's
-ECO therefore splits, at both levels, each output wire whose port slew at the 10 fF load exceeds the slew stage's
-target (290 ps in the engine, 270 ps in the top): a buffer halfway between its driver and the port. The original
-layouts keep their wires. The same stage in the original flow split seven engine ports (worst 384 ps to 125 ps),
-but the top rebuilt on the new engine views came out with its gated clock branches up to 80 ps apart, and the flat
-skew rose from 59.6 to 85.1 ps, over the 80 ps that release 1.1 aims for.
+Each engine port's buffer is placed at its pin: the buffer that drives an output port, and the first buffer behind
+an input port. Global placement had pulled some port buffers towards their logic, up to 85 um from the pin on the
+block's edge, and the long wire from such a buffer slowed the port's edge. With the constraints' 10 fF load the
+release 1.1 engine's worst ports reached 384 and 333 ps on the installed kit and 410 ps after the kit update,
+against the 320 ps slew limit. With the buffer at the pin, the long wire runs between the logic and the buffer,
+inside the block, where the design repair buffers it like any other net. Every output port must come within the
+engine's slew target of 290 ps at SS with the 10 fF load on the extracted wires. The engine's timing view gives
+the top a port's slew from the port buffer's table, so a port that met this only through the top's smaller load
+would be hidden from the integrator.
+
+The kit update's ECO keeps its port split stage at both levels: a buffer halfway along each output wire whose
+port slew at the 10 fF load still exceeds the slew target (290 ps in the engine, 270 ps in the top) after the
+update's wire capacitance.
 
 Floorplan
 ---------
@@ -692,6 +695,15 @@ drives a long wire up to the pin; an SRAM whose clock then comes more than 10 ps
 is fed from one level higher up the tree. Two of the five had come 26 ps late and were the latest sinks of the
 whole block.
 
+In the top, the trunk and the H-tree are placed by script, and the tree builder adds a tree under the top's
+ungated registers and under each clock gate. The gates hang on one root buffer at the spine's centre. The tree
+builder balances the registers behind one gate, but not one gate against another, and in release 1.1 the means of
+the gated branches lay between 359 and 400 ps at SS around the engines' 386 ps. After the tree is built, every
+gate whose registers lead the engines' registers by more than half a delay step is therefore given delay cells
+(``BUFx2_ASAP7_75t_R``, about 15 ps each) ahead of its clock pin, one per round on globally routed wires, until
+none leads by more. A branch that lags the engines keeps its tree. The flow reports each branch's mean arrival and
+spread at SS beside the engines' registers (``make clock-branches``).
+
 .. list-table:: Clock budgets
    :header-rows: 1
 
@@ -722,7 +734,10 @@ the repair aims at 5 ps of hold slack at FF. After detailed routing, a repair on
 raises setup slack to 120 ps in the engine and 135 ps in the top by the flow's extraction, so that the figures of
 release 1.0 stay a floor. Routing moves clock and data wires by a few ps either way, and a single margin before
 routing that covered this had to be large (20 ps in the engine, 30 ps in the top), which padded every short scan
-hop: release 1.0 carried 3,406 hold buffers in each engine and 6,695 in the top. Once routed, three kinds of end
+hop: release 1.0 carried 3,406 hold buffers in each engine and 6,695 in the top. In the top, the repair before routing times the
+globally routed wires. The placement estimate prices the H-tree to the engines about 90 ps slower than its routes,
+which made every engine input's capture clock late, and release 1.1 carried 410 hold buffers on engine inputs
+that the routed wires did not need. Once routed, three kinds of end
 need delay: inputs from ports, whose budget gives no hold time outside the block, up to 27 ps in the engine and 37
 ps in the top; SRAM inputs, whose model asks 50 ps of hold, up to 30 ps; and, with the chains in placement order,
 scan hops between the top's clock-gate groups, up to 39 ps, which the chain order of section Clocks, resets and
@@ -734,6 +749,13 @@ inputs of a gate that share one net as switching together (an AO32 with two inpu
 hold paths up to 16.5 ps shorter, which once made the flat figure inside the engines 7 ps worse than the engine's
 own run. LVT is the base flavour, RVT serves paths with slack, and SLVT is at most 25% of cells.
 
+The layout's don't-use list keeps the fractional-drive cells out, with the hold delay cells named above as the
+only exception, and every stage that repairs timing must set it. The floorplan step repairs setup before any later
+stage sets it, and took 6,141 such cells into each release 1.1 engine (``INVxp33`` and ``NOR2xp67`` among them),
+of which about 4,200 stayed to the end. It now reads the list before its repair. No delivered database may hold a
+cell of the list. The clock gates are not on the layout's list, because the RTL instantiates them and no repair
+adds one, but synthesis still may not infer any.
+
 The sizing parameter ``NUM_STATES`` sets the trellis size. 16 states are planned, and 8 with reduced-state tap
 feedback are allowed if the engine synthesizes far over its estimate of 24,000 cells. The first synthesis gave
 32,717 cells with 16 states, 36% over the estimate and under the limit of 48,000. An 8-state engine would still need
@@ -741,6 +763,10 @@ feedback are allowed if the engine synthesizes far over its estimate of 24,000 c
 the survivor bit's select to every ACS loop. It would save only half of the recursions, the LLR sums and the metric
 buses, about 5,000 cells by the per-unit counts, and it would lose detection performance. ``NUM_STATES`` is
 therefore 16. The top synthesized to 8,871 cells against its estimate of 14,000.
+
+The planned size follows the design as built. An engine synthesizes to about 32,300 cells and is placed and
+routed with about 36,800, including its port, repair and hold buffers and its clock tree. With the top's about
+17,600, the block holds about 312,000 placed cells, against the statement of work's estimate of 206,000.
 
 Kit update
 ----------

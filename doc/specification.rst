@@ -698,11 +698,25 @@ whole block.
 In the top, the trunk and the H-tree are placed by script, and the tree builder adds a tree under the top's
 ungated registers and under each clock gate. The gates hang on one root buffer at the spine's centre. The tree
 builder balances the registers behind one gate, but not one gate against another, and in release 1.1 the means of
-the gated branches lay between 359 and 400 ps at SS around the engines' 386 ps. After the tree is built, every
-gate whose registers lead the engines' registers by more than half a delay step is therefore given delay cells
-(``BUFx2_ASAP7_75t_R``, about 15 ps each) ahead of its clock pin, one per round on globally routed wires, until
-none leads by more. A branch that lags the engines keeps its tree. The flow reports each branch's mean arrival and
-spread at SS beside the engines' registers (``make clock-branches``).
+the gated branches lay between 359 and 400 ps at SS around the engines' 386 ps. The balance is therefore set in
+two steps. After the tree is built, every gate whose registers lead the engines' registers by more than 7.5 ps on
+globally routed wires is given a delay cell (``BUFx2_ASAP7_75t_R``) ahead of its clock pin, one per round. Global
+routes are not the routed result, so after detailed routing each branch is measured again at SS on the extracted
+wires, against the engines' registers (each engine pin's arrival plus the engine's mean insertion from its slow
+view):
+
+#. A branch (the ungated registers' buffer or a clock gate) whose registers lead by more than 15 ps gets delay
+   cells of the same kind ahead of its head, one for each 35 ps of lead, which is what one such cell adds on the
+   routed wires; one that lags by more than 25 ps loses one of the delay cells ahead of it. Only
+   the new cells are legalized and only their nets routed again, in up to two rounds.
+#. The threshold flavour (RVT, LVT or SLVT) of the H-tree's halves and leaves is chosen to bring the eight engine
+   pins together, and that of each branch's delay cells, its head and the tree buffers that the head drives, to
+   bring the branch's mean within a few ps of the engines' registers. The flavours share one outline and one pin
+   layout, so no wire moves. SLVT is used only at x2 and above, which the updated kit keeps.
+
+No cell is taken out for a lag of less than 25 ps: the engines' own registers span about 43 ps around their mean,
+so such a branch widens no skew. Timing repair on the routed wires follows. The flow reports each branch's mean
+arrival and spread at SS beside the engines' registers (``make clock-branches``).
 
 .. list-table:: Clock budgets
    :header-rows: 1

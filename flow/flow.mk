@@ -184,8 +184,10 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top_key,5_1_grt,$(FL
 	$(TOP_FLOW) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
-  $(call top_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl)
+  $(call top_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl $(FLOW_SCRIPTS)/top_clock_trim.tcl \
+  $(FLOW_SCRIPTS)/clock_procs.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_clock_trim.tcl RUN_LOG_NAME_STEM=5_3_clock
 	$(TOP_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
 

@@ -78,3 +78,15 @@ proc gated_branches {block} {
   }
   return $branches
 }
+
+# The core branch's buffer: the trunk cell, in whatever threshold flavour the routed balance left it
+proc core_buffer {block} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $::env(CLOCK_TRUNK_CELL) {} trunk
+  foreach inst [$block getInsts] {
+    if {[string match clk_core* [$inst getName]] &&
+        [regexp "^${trunk}_ASAP7_75t_(R|L|SL)\$" [[$inst getMaster] getName]]} {
+      return $inst
+    }
+  }
+  error "no core branch buffer"
+}

@@ -44,11 +44,7 @@ foreach gate [lsort -dictionary [dict keys $branches]] {
   lappend lines [branch_line $gate [dict get $branches $gate]]
   lappend gated_all {*}[dict get $branches $gate]
 }
-foreach inst [$block getInsts] {
-  if {[string match clk_core* [$inst getName]] && [[$inst getMaster] getName] == $::env(CLOCK_TRUNK_CELL)} {
-    lappend ungated {*}[registers_behind [$inst findITerm Y]]
-  }
-}
+lappend ungated {*}[registers_behind [[core_buffer $block] findITerm Y]]
 set lines [linsert $lines 1 [branch_line "ungated registers" $ungated]]
 lappend lines [branch_line "all gated registers" $gated_all]
 

@@ -73,6 +73,13 @@ export CLOCK_ENGINE_STEP_PS = 60
 export CLOCK_GATE_DELAY_CELL = BUFx2_ASAP7_75t_R
 export CLOCK_GATE_STEP_PS = 15
 export CLOCK_GATE_ROUNDS = 6
+# On the routed wires, a branch more than 15 ps ahead of the engines' registers gets delay cells (about 35 ps
+# each, as the routed release 1.1 layout timed them), and one more than 25 ps behind loses one: the engines'
+# registers span about 40 ps, so a top branch behind them by less than about 20 ps widens no skew.
+export CLOCK_TRIM_INSERT_PS = 15
+export CLOCK_TRIM_REMOVE_PS = 25
+export CLOCK_TRIM_STEP_PS = 35
+export CLOCK_TRIM_ROUNDS = 2
 export BALANCE_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export BALANCE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -44,8 +44,14 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_3_repair_drc.rpt -verbose
 if {[env_var_exists_and_non_empty OR_SEED]} {
   lappend route_args -or_seed $::env(OR_SEED)
 }
+# ROUTED_SETUP_REPAIR_ARGS, where set, are options of the setup repair: the kit-update ECO of the top sizes cells
+# only, since each buffer counts against its change budget.
+set repair_args {}
+if {[env_var_exists_and_non_empty ROUTED_SETUP_REPAIR_ARGS]} {
+  set repair_args [list -repair_args $::env(ROUTED_SETUP_REPAIR_ARGS)]
+}
 repair_routed_timing -hold_margin $::env(ROUTED_HOLD_MARGIN_PS) -setup_margin $::env(ROUTED_SETUP_MARGIN_PS) \
-  -skip_design -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_args
+  -skip_design -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_args {*}$repair_args
 if {![design_is_routed]} {
   error "Routed repair: nets left unrouted"
 }

@@ -18,6 +18,14 @@ ECO_SETUP_MARGIN ?= 10
 # start of release 1.1 came out of the engine's ECO at +14.3 ps of setup at sign-off, under the +18.3 ps of release
 # 1.0, and the ECO's own repair on the extracted wires could not gain on its two worst paths (runs/hold_recovery.rst).
 ECO_ROUTED_SETUP_MARGIN ?= 20
+# The top's own margin: the kit's replacements of AO and OA gates with more than three inputs lengthen the register
+# file's 32-bit counter compares, and at a margin of 20 ps the updated top came out at +94.0 ps by the flow's
+# extraction, under the floor of release 1.1's updated top (+114.7 ps at sign-off, less 5 ps). In release 1.1 the
+# ECO's design repair had sharpened those paths by the way, with 185 buffers and 95 resizes for one slew violation.
+# Its repair sizes cells only: with buffering as well it reached +136 ps with 212 new buffers, which took the top's
+# changes beyond the replacements to 2.28%, over release 1.1's 1.60%.
+ECO_TOP_ROUTED_SETUP_MARGIN ?= 125
+ECO_TOP_SETUP_REPAIR_ARGS ?= -skip_buffering -skip_gate_cloning -skip_pin_swap
 ECO_ROUTED_HOLD_MARGIN ?= 8
 ECO_HOLD_MARGIN ?= 5
 ECO_SLEW_MARGIN ?= 0
@@ -40,7 +48,8 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(ECO
   ROUTED_SETUP_MARGIN_PS=$(ECO_ROUTED_SETUP_MARGIN) ROUTED_HOLD_MARGIN_PS=$(ECO_ROUTED_HOLD_MARGIN) \
   ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_PARTIAL_TABLE=$(ECO_PARTIAL_TABLE)
 ECO_ENGINE_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(ENGINE_CONFIG) WORK_HOME=$(ECO_ENGINE_WORK)
-ECO_TOP_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_WORK)
+ECO_TOP_FLOW = $(ECO_ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(ECO_TOP_WORK) \
+  ROUTED_SETUP_MARGIN_PS=$(ECO_TOP_ROUTED_SETUP_MARGIN) ROUTED_SETUP_REPAIR_ARGS="$(ECO_TOP_SETUP_REPAIR_ARGS)"
 ECO_TCL := $(ECO_SCRIPTS)/eco.tcl $(ECO_SCRIPTS)/eco_procs.tcl $(ECO_SCRIPTS)/eco_weak_drivers.tcl
 
 # Content keys of the ECO's stages, as flow/flow.mk keys the flow's: the level's settings and constraints, the

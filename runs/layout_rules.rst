@@ -103,10 +103,53 @@ read in the logs and the reports:
   branch that the script saw as late (metric exchange boundary 4, backward, 21 ps behind the engines) came out as
   the block's earliest register (378.0 ps, 20 ps ahead).
 
-This is the first attempt at the balance. It stays open, with the flat skew of 59.3 ps on the new engine views as
-its best figure. A fresh global route of the clock tree stage's database (not the incremental one that the rounds
-use) tracked the routed result within about 13 ps plus or minus 10 ps per branch, which is a better basis for a
-second attempt, with a step cell sized to the delay that it really adds.
+That was the first attempt at the balance.
+
+The second attempt (commit 8e2d478) measures where the result is made: after detailed routing, on the extracted
+routed wires at SS, in a stage of its own ahead of the timing repair on the routed wires
+(``flow/scripts/top_clock_trim.tcl``). Each branch whose registers lead the engines' by more than 15 ps gets a
+``BUFx2_ASAP7_75t_R`` for each 35 ps of lead ahead of its head, and only those cells are legalized and their nets
+routed again, in up to two rounds. The threshold flavour of the H-tree's halves and leaves is then chosen to bring
+the engine pins together, and that of each branch's delay cells, its head and the tree buffers that the head drives
+to bring its mean to the engines' registers; a flavour keeps the cell's outline and pins, so no wire moves, and each
+choice is timed on the extracted wires before it is kept. Both builds were made with the same scripts and judged by
+the flow's extraction with ``make clock-branches`` and the flat check:
+
+.. list-table:: Top clock balance by the flow's extraction, SS (builds of commit 8e2d478)
+   :header-rows: 1
+
+   * - Engine views
+     - Engine pins apart, routed
+     - Worst branch off, routed
+     - Trim cells in
+     - Engine pins apart, trimmed
+     - Worst branch off, trimmed
+     - Flat skew
+     - Flat insertion
+   * - new (main)
+     - 7.0 ps
+     - 27.9 ps ahead
+     - 6
+     - 1.8 ps
+     - 6.4 ps
+     - 40.3 ps
+     - 426.0 ps
+   * - release 1.1's
+     - 20.9 ps
+     - 46.6 ps ahead
+     - 22 (two rounds)
+     - 4.1 ps
+     - 6.6 ps
+     - 42.2 ps
+     - 458.9 ps
+
+The two flat skews lie 1.9 ps apart, against the 10 ps asked (the first attempt: 58.6 and 80.9 ps, 22.3 ps apart).
+Both now stand at the engines' own spread: the engine's registers lie between 138.6 and 181.6 ps behind its pin
+(43 ps) in the new engine's slow view, and every top branch's mean lies within 7 ps of the engines' mean. The H-tree's
+east half had come out of detailed routing 17 ps behind the west half on release 1.1's views (7.6 ps at the half's
+input, the rest on its wires to the leaves), with no cell to blame; the halves' and leaves' flavours take that up.
+The build on release 1.1's views needs 597 top hold buffers, against 424 on the new views, as the first attempt's
+592 did: the top's hold depends on the engines' input timing, and that build is no delivery.
 
 Top hold buffers
 ----------------
@@ -177,8 +220,16 @@ not analysed.
 
 In the updated top, the repair on the extracted wires no longer calls the design repair for a slew violation: it
 leaves such a driver to the slew ECO that follows, which resizes that driver alone. The design repair had also
-buffered 185 nets over the engines for sharper edges that no limit asks for. The updated top now changes 9
+buffered 185 nets over the engines for sharper edges that no limit asks for. At abcd7e0 the updated top changed 9
 instances beyond the replacements (0.06%), all hold buffers of the routed repair; release 1.1 changed 281 (1.60%).
+
+Those sharper edges had also carried the updated top's setup: without them it came out at +94.0 ps by the flow's
+extraction, against release 1.1's +114.7 ps at sign-off, less the 5 ps allowed. Its worst paths are the register
+file's 32-bit counter compares (``u_reg_file.sectors`` and ``passes``), which end in AO and OA gates of four inputs
+that the kit update rebuilds from two cells. The routed repair of the updated top now aims for 125 ps of setup, by
+sizing cells only (commit 2b4ca92): that gave +125.4 ps by the flow's extraction with 4 registers resized and 8 hold
+buffers, 12 changes beyond the replacements (0.08%). With buffering allowed as well it reached +136.2 ps with 212 new
+buffers, 2.28% of the top's cells, over release 1.1's share.
 
 Pictures
 --------

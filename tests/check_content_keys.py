@@ -35,7 +35,7 @@ STEPS = {
     "do-gds": "6_final_gds",
 }
 RUN_SCRIPTS = {"eco_slew.tcl": "5_route", "routed_repair.tcl": "5_route", "eco_weak_drivers.tcl": "5_route",
-               "port_splits.tcl": "5_route", "write_abstract.tcl": "abstract"}
+               "port_splits.tcl": "5_route", "top_clock_trim.tcl": "5_route", "write_abstract.tcl": "abstract"}
 WORKERS = 2
 
 

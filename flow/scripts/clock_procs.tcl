@@ -18,6 +18,19 @@ proc engine_insertion {view} {
   return [expr {([lindex $latencies 0] + [lindex $latencies 1]) / 2.0}]
 }
 
+# One clock tree path of the engine (min_clock_tree_path or max_clock_tree_path) from its slow view
+proc engine_tree_path {view arc} {
+  set text [read [open $view]]
+  set clock_pin [string first "pin(\"clk\")" $text]
+  set next_pin [string first "pin(" $text [expr {$clock_pin + 1}]]
+  set at [string first $arc $text $clock_pin]
+  if {$clock_pin < 0 || $at < 0 || ($next_pin > 0 && $at > $next_pin) ||
+      ![regexp -start $at {values\("([0-9.]+)[,"]} $text -> latency]} {
+    error "no $arc on clk in $view"
+  }
+  return $latency
+}
+
 proc clock_arrival {pin} {
   with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
   set head "(clk ^) r "

@@ -1,17 +1,18 @@
 # Top clock balance on the routed database
 # The clock tree stage sets each branch's delay on globally routed wires, which put single branches up to 40 ps
 # off their routed arrival, and the H-tree's halves came out of detailed routing up to 17 ps apart. This stage
-# measures every branch at SS on the extracted routed wires and sets it against the engines' registers:
-#  1. Each branch whose registers lead the engines' by more than CLOCK_TRIM_INSERT_PS gets delay cells ahead of
-#     its head (the clock gate, or the core branch's buffer), and a branch that lags by more than
-#     CLOCK_TRIM_REMOVE_PS loses one of the delay cells that the clock tree stage put ahead of it. Only the new
-#     cells are legalized, only the changed nets are routed again, and the wires are extracted anew.
+# measures every branch at SS on the extracted routed wires and sets it against the engines' registers. Each branch's
+# mean has a goal (branch_goal below): CLOCK_TRIM_OFFSET_PS before the engines' registers' mean, or later where the
+# branch's earliest register would otherwise come before the engines' earliest one.
+#  1. Each branch whose registers lead their goal by more than CLOCK_TRIM_INSERT_PS gets delay cells ahead of its
+#     head (the clock gate, or the core branch's buffer), and a branch that lags by more than CLOCK_TRIM_REMOVE_PS
+#     loses one of the delay cells ahead of it. Only the new cells are legalized, only the changed nets are routed
+#     again, and the wires are extracted anew.
 #  2. The threshold flavour (R, L or SL) of the H-tree's halves and leaves is chosen to bring the engines' clock
 #     pins together, and that of each branch's delay cells, its head and the tree buffers that the head drives,
-#     to bring the branch's mean
-#     to the engines' registers. A flavour changes no cell outline or pin, so no wire moves; each choice is timed
-#     on the extracted wires before it is kept. SLVT is used only at a drive of x2 and above, which the updated
-#     kit keeps.
+#     to bring the branch's mean to its goal. A flavour changes no cell outline or pin, so no wire moves; each
+#     choice is timed on the extracted wires before it is kept. SLVT is used only at a drive of x2 and above, which
+#     the updated kit keeps.
 # The database before this stage is kept as 5_route_pre_clock.odb. Timing repair on the routed wires follows.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -25,6 +26,7 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] clock_procs.tcl]
 set ::engine_latency [engine_insertion $::env(ENGINE_SLOW_VIEW)]
 set ::engine_pins [lmap pin [get_pins u_engine*/clk] {get_full_name $pin}]
+set ::engine_tree_min [engine_tree_path $::env(ENGINE_SLOW_VIEW) min_clock_tree_path]
 set ::dont_use [split $::env(DONT_USE_CELLS)]
 set delay_cell $::env(CLOCK_GATE_DELAY_CELL)
 
@@ -46,6 +48,19 @@ proc engine_target {} {
   set sorted [lsort -real $values]
   return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values] + $::engine_latency}] \
     [expr {[lindex $sorted end] - [lindex $sorted 0]}]]
+}
+
+# Goal of a branch's mean arrival
+# The branch's mean goes CLOCK_TRIM_OFFSET_PS before the engines' registers' mean, but no earlier than keeps the
+# branch's earliest register CLOCK_TRIM_GUARD_PS after the engines' earliest register (the earliest engine pin plus
+# the engine's shortest clock tree path), so that the top's registers widen no skew.
+proc branch_goal {pins} {
+  set target [lindex [engine_target] 0]
+  set earliest_engine [expr {[tcl::mathfunc::min {*}[lmap pin $::engine_pins {clock_arrival [get_pins $pin]}]] + \
+    $::engine_tree_min}]
+  set values [lmap pin $pins {clock_arrival [get_pins $pin]}]
+  set gap [expr {[tcl::mathop::+ {*}$values] / [llength $values] - [tcl::mathfunc::min {*}$values]}]
+  return [expr {max($target - $::env(CLOCK_TRIM_OFFSET_PS), $earliest_engine + $gap + $::env(CLOCK_TRIM_GUARD_PS))}]
 }
 
 # Branches of the top: the core buffer's registers, and each clock gate's
@@ -190,13 +205,13 @@ proc report_branches {block label} {
   set lines {}
   set worst 0.0
   dict for {name branch} [top_branches $block] {
-    set lead [expr {$target - [mean_arrival [lindex $branch 1]]}]
+    set lead [expr {[branch_goal [lindex $branch 1]] - [mean_arrival [lindex $branch 1]]}]
     lappend lines [format %.0f $lead]
     if {abs($lead) > abs($worst)} {
       set worst $lead
     }
   }
-  puts [format "Clock trim: %s: engines' registers at %.1f ps, their pins %.1f ps apart; branches ahead of them by %s ps (worst %.1f)" \
+  puts [format "Clock trim: %s: engines' registers at %.1f ps, engine pins %.1f ps apart; branches ahead of their goals by %s ps (worst %.1f)" \
     $label $target $spread [join $lines " "] $worst]
 }
 
@@ -212,12 +227,11 @@ report_branches $block "routed"
 # 1. Delay cells where a branch is far off
 set step_ps $::env(CLOCK_TRIM_STEP_PS)
 for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
-  set target [lindex [engine_target] 0]
   set inserts {}
   set removals {}
   dict for {name branch} [top_branches $block] {
     lassign $branch head pins
-    set lead [expr {$target - [mean_arrival $pins]}]
+    set lead [expr {[branch_goal $pins] - [mean_arrival $pins]}]
     if {$lead > $::env(CLOCK_TRIM_INSERT_PS)} {
       lappend inserts $head [expr {max(1, round($lead / $step_ps))}]
     } elseif {-$lead > $::env(CLOCK_TRIM_REMOVE_PS)} {
@@ -316,9 +330,9 @@ for {set round 1} {$round <= $::env(CLOCK_TRIM_ROUNDS)} {incr round} {
 # 2. Flavours: the engines' pins together, then each branch to the engines' registers
 set halves_leaves [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^clk_(half|leaf)}]
 trim_flavours $block $halves_leaves engine_spread 0.0 "engines' clock pins apart"
-set target [lindex [engine_target] 0]
 dict for {name branch} [top_branches $block] {
   lassign $branch head pins
+  set target [branch_goal $pins]
   lassign [split $head /] inst_name pin_name
   set inst [$block findInst $inst_name]
   set cells [concat [delay_chain $block $head] [list $inst_name] [first_tree_cells [$inst findITerm [expr {$name == "core" ? "Y" : "GCLK"}]]]]

@@ -80,6 +80,15 @@ export CLOCK_TRIM_INSERT_PS = 15
 export CLOCK_TRIM_REMOVE_PS = 25
 export CLOCK_TRIM_STEP_PS = 35
 export CLOCK_TRIM_ROUNDS = 2
+# The top's registers are set 10 ps before the engines' registers' mean, inside their 43 ps span, so that no skew
+# widens. The port budgets count from the top's mean clock arrival, and the scan inputs into the engines, which
+# cross 100 um of die margin without rows before their first buffer, had lost 13 ps of setup at sign-off when the top
+# was set on the engines' mean (+125.5 ps, against release 1.1's +138.2 ps).
+export CLOCK_TRIM_OFFSET_PS = 10
+# A branch whose registers spread wide is set later, so that its earliest register stays 2 ps after the engines'
+# earliest: at an offset alone the top on release 1.1's engine views, whose ungated registers spread over 27 ps,
+# came to a flat skew of 54.3 ps against 40.3 ps on the new views.
+export CLOCK_TRIM_GUARD_PS = 2
 export BALANCE_SIGNAL_LAYERS = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export BALANCE_CLOCK_LAYERS = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -95,7 +104,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 5
 export ROUTED_HOLD_MARGIN_PS = 10
-export ROUTED_SETUP_MARGIN_PS = 135
+# The top's worst setup paths are the scan inputs into the engines, which start at the reference register's clock
+# arrival: once the routed clock balance set the top's registers on the engines' mean, sign-off timed them 14 ps
+# below the flow's extraction (139.5 ps by the flow, +125.5 ps at sign-off, against release 1.1's +138.2 ps), so the
+# routed repair aims 15 ps higher.
+export ROUTED_SETUP_MARGIN_PS = 150
 # Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15

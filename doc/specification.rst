@@ -711,11 +711,16 @@ view):
    the new cells are legalized and only their nets routed again, in up to two rounds.
 #. The threshold flavour (RVT, LVT or SLVT) of the H-tree's halves and leaves is chosen to bring the eight engine
    pins together, and that of each branch's delay cells, its head and the tree buffers that the head drives, to
-   bring the branch's mean within a few ps of the engines' registers. The flavours share one outline and one pin
-   layout, so no wire moves. SLVT is used only at x2 and above, which the updated kit keeps.
+   bring the branch's mean within a few ps of its goal. The flavours share one outline and one pin layout, so no
+   wire moves. SLVT is used only at x2 and above, which the updated kit keeps.
 
-No cell is taken out for a lag of less than 25 ps: the engines' own registers span about 43 ps around their mean,
-so such a branch widens no skew. Timing repair on the routed wires follows. The flow reports each branch's mean
+A branch's goal, and the lead and lag above, count from 10 ps before the engines' registers' mean, or later where
+the branch's earliest register would otherwise come less than 2 ps after the engines' earliest register (the
+earliest engine pin plus the engine's shortest clock path in its slow view). The engines' own registers span about
+43 ps around their mean, so a top branch inside that span widens no skew. The 10 ps are for the port budgets, which
+count from the top's mean clock arrival (section *Port budgets*): the scan inputs into the engines cross about
+100 um of die margin without rows before their first buffer, and with the top's registers on the engines' mean they
+kept only +125.5 ps of setup at sign-off. No cell is taken out for a lag of less than 25 ps. Timing repair on the routed wires follows. The flow reports each branch's mean
 arrival and spread at SS beside the engines' registers (``make clock-branches``).
 
 .. list-table:: Clock budgets

@@ -105,51 +105,60 @@ read in the logs and the reports:
 
 That was the first attempt at the balance.
 
-The second attempt (commit 8e2d478) measures where the result is made: after detailed routing, on the extracted
-routed wires at SS, in a stage of its own ahead of the timing repair on the routed wires
-(``flow/scripts/top_clock_trim.tcl``). Each branch whose registers lead the engines' by more than 15 ps gets a
-``BUFx2_ASAP7_75t_R`` for each 35 ps of lead ahead of its head, and only those cells are legalized and their nets
-routed again, in up to two rounds. The threshold flavour of the H-tree's halves and leaves is then chosen to bring
-the engine pins together, and that of each branch's delay cells, its head and the tree buffers that the head drives
-to bring its mean to the engines' registers; a flavour keeps the cell's outline and pins, so no wire moves, and each
-choice is timed on the extracted wires before it is kept. Both builds were made with the same scripts and judged by
-the flow's extraction with ``make clock-branches`` and the flat check:
+The second attempt measures where the result is made: after detailed routing, on the extracted routed wires at SS,
+in a stage of its own ahead of the timing repair on the routed wires (``flow/scripts/top_clock_trim.tcl``, commits
+8e2d478 and 933edc2). Each branch whose registers lead their goal by more than 15 ps gets a ``BUFx2_ASAP7_75t_R``
+for each 35 ps of lead ahead of its head, and only those cells are legalized and their nets routed again, in up to
+two rounds. The threshold flavour of the H-tree's halves and leaves is then chosen to bring the engine pins
+together, and that of each branch's delay cells, its head and the tree buffers that the head drives to bring its
+mean to its goal; a flavour keeps the cell's outline and pins, so no wire moves, and each choice is timed on the
+extracted wires before it is kept.
 
-.. list-table:: Top clock balance by the flow's extraction, SS (builds of commit 8e2d478)
+At first (8e2d478) each branch's goal was the engines' registers' mean. That gave flat skews of 40.3 and 42.2 ps on
+the two engine views by the flow's extraction, but the top's setup at sign-off fell to +125.5 ps (the whole run of
+the release candidate ddd49e3), against release 1.1's +138.2 ps less 5 ps: its worst paths are the scan inputs into
+the engines, whose budgets count from the top's mean clock arrival, and they cross about 100 um of the die margin,
+which has no rows, before their first buffer. The goal is now 10 ps before the engines' mean, but no earlier than
+keeps the branch's earliest register 2 ps after the engines' earliest (commit 933edc2), and the top's repair on the
+routed wires aims for 150 ps of setup instead of 135. A sign-off slack run on that layout gave +134.7 ps. Without the
+2 ps guard the top on release 1.1's views, whose ungated registers spread over 27 ps, came to a flat skew of 54.3 ps,
+14 ps away from the new views' build.
+
+.. list-table:: Top clock balance by the flow's extraction, SS (builds of commit 933edc2 on both engine views)
    :header-rows: 1
 
    * - Engine views
      - Engine pins apart, routed
-     - Worst branch off, routed
-     - Trim cells in
+     - Worst branch off its goal, routed
      - Engine pins apart, trimmed
-     - Worst branch off, trimmed
+     - Worst branch off its goal, trimmed
      - Flat skew
      - Flat insertion
+     - Top hold buffers
    * - new (main)
      - 7.0 ps
      - 27.9 ps ahead
-     - 6
      - 1.8 ps
-     - 6.4 ps
+     - 7.9 ps behind
      - 40.3 ps
      - 426.0 ps
+     - 422
    * - release 1.1's
      - 20.9 ps
-     - 46.6 ps ahead
-     - 22 (two rounds)
+     - 37 ps ahead
      - 4.1 ps
-     - 6.6 ps
-     - 42.2 ps
+     - 6.4 ps ahead
+     - 47.7 ps
      - 458.9 ps
+     - 581
 
-The two flat skews lie 1.9 ps apart, against the 10 ps asked (the first attempt: 58.6 and 80.9 ps, 22.3 ps apart).
-Both now stand at the engines' own spread: the engine's registers lie between 138.6 and 181.6 ps behind its pin
-(43 ps) in the new engine's slow view, and every top branch's mean lies within 7 ps of the engines' mean. The H-tree's
-east half had come out of detailed routing 17 ps behind the west half on release 1.1's views (7.6 ps at the half's
-input, the rest on its wires to the leaves), with no cell to blame; the halves' and leaves' flavours take that up.
-The build on release 1.1's views needs 597 top hold buffers, against 424 on the new views, as the first attempt's
-592 did: the top's hold depends on the engines' input timing, and that build is no delivery.
+The two flat skews lie 7.4 ps apart, against the 10 ps asked (the first attempt: 58.6 and 80.9 ps, 22.3 ps apart).
+Both stand near the engines' own spread: the engine's registers lie between 138.6 and 181.6 ps behind its pin in
+the new engine's slow view (43 ps), 164.6 to 205.5 ps in release 1.1's. The H-tree's east half had come out of
+detailed routing 17 ps behind the west half on release 1.1's views (7.6 ps at the half's input, the rest on its
+wires to the leaves), with no cell to blame; the halves' and leaves' flavours take that up. The build on release
+1.1's views needs 581 top hold buffers, against 422 on the new views: the top's hold depends on the engines' input
+timing, and that build is no delivery. The release run's own figures are in the run record *Release 1.2*.
 
 Top hold buffers
 ----------------
@@ -229,7 +238,9 @@ file's 32-bit counter compares (``u_reg_file.sectors`` and ``passes``), which en
 that the kit update rebuilds from two cells. The routed repair of the updated top now aims for 125 ps of setup, by
 sizing cells only (commit 2b4ca92): that gave +125.4 ps by the flow's extraction with 4 registers resized and 8 hold
 buffers, 12 changes beyond the replacements (0.08%). With buffering allowed as well it reached +136.2 ps with 212 new
-buffers, 2.28% of the top's cells, over release 1.1's share.
+buffers, 2.28% of the top's cells, over release 1.1's share. On the layouts of commit 933edc2 the same ECO gives
++126.4 ps by the flow's extraction, with 14 changes beyond the replacements (10 hold buffers, 4 resized registers;
+0.10%); the release run's sign-off figures are in the run record *Release 1.2*.
 
 Pictures
 --------
@@ -237,3 +248,5 @@ Pictures
 ``runs/det_engine_routed_88d16e8.png`` and ``runs/trellis_det_routed_88d16e8.png`` show the routed engine and top
 of these layouts (``make pictures``), supply nets left out. The engine's port buffers now stand in a row along its
 south edge.
+``runs/trellis_det_routed_933edc2.png`` shows the routed top of release 1.2 (commit 933edc2), whose engine is the
+same as at 88d16e8.

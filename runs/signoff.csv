@@ -28,7 +28,7 @@ det_engine_eco,synth_cells,32313
 det_engine_eco,timed_endpoints,25980
 det_engine_eco,wire_length_um,348103
 trellis_det,bench_pass_cycles,4767
-trellis_det,cell_area_um2,2376.98
+trellis_det,cell_area_um2,2377.43
 trellis_det,core_area_um2,206229
 trellis_det,die_area_um2,216182
 trellis_det,excepted_endpoints,440
@@ -36,22 +36,22 @@ trellis_det,exceptions,18
 trellis_det,hold_slack_ns,0.012629
 trellis_det,max_delays_ns,1.176
 trellis_det,period_ns,1.176
-trellis_det,power_mw,380.968
-trellis_det,setup_slack_ns,0.138115
+trellis_det,power_mw,380.955
+trellis_det,setup_slack_ns,0.13474
 trellis_det,synth_cells,8848
 trellis_det,timed_endpoints,22714
-trellis_det,wire_length_um,410395
+trellis_det,wire_length_um,410411
 trellis_det_eco,bench_pass_cycles,4767
-trellis_det_eco,cell_area_um2,2767.65
+trellis_det_eco,cell_area_um2,2460.2
 trellis_det_eco,core_area_um2,206229
 trellis_det_eco,die_area_um2,216182
 trellis_det_eco,excepted_endpoints,440
 trellis_det_eco,exceptions,18
-trellis_det_eco,hold_slack_ns,0.012749
+trellis_det_eco,hold_slack_ns,0.012722
 trellis_det_eco,max_delays_ns,1.176
 trellis_det_eco,period_ns,1.176
-trellis_det_eco,power_mw,395.178
-trellis_det_eco,setup_slack_ns,0.114734
-trellis_det_eco,synth_cells,8847
+trellis_det_eco,power_mw,394.654
+trellis_det_eco,setup_slack_ns,0.130992
+trellis_det_eco,synth_cells,8848
 trellis_det_eco,timed_endpoints,22714
-trellis_det_eco,wire_length_um,435220
+trellis_det_eco,wire_length_um,411450

@@ -12,15 +12,16 @@ specification*.
 Deliveries
 ----------
 
-The block is delivered twice, once for each kit, and both deliveries of release 1.1 (commit fae29d2) are signed
-off, on the strength of one ``make signoff`` run with ``--release`` from a clean checkout of that commit (the run
-record *Release 1.1*). Every figure in these notes comes from that run. Release 1.1 recovers the hold buffers of
-release 1.0.1 (commit c6dba66) with the same RTL, ports, pins and outlines; its layouts, and so its clock tree,
-timing views and figures, differ from release 1.0.1's. The original delivery is built on the installed ASAP7 kit. The
-updated delivery is the ECO of the same layouts on the late kit release, which bans SLVT cells below x2 drive and
-AO and OA gates with more than three inputs, and raises M1 to M7 wire capacitance by 10%. The updated views are
-written with the updated kit's libraries and extraction rules, so you must use them only with that kit, and the
-original views only with the installed kit.
+The block is delivered twice, once for each kit, and both deliveries of release 1.2 (commit 86bf1e4) are signed off,
+on the strength of one ``make signoff`` run with ``--release`` from a clean checkout of that commit (the run record
+*Release 1.2*). Every figure in these notes comes from that run. Release 1.2 keeps the RTL, ports, pins and outlines
+of release 1.1 (commit fae29d2) and changes its layouts: each engine port's buffer stands at its pin, no cell of the
+layout's don't-use list remains, and the top's clock branches are balanced on the routed wires. Its clock tree, timing
+views and figures therefore differ from release 1.1's. The original delivery is built on the installed ASAP7 kit. The
+updated delivery is the ECO of the same layouts on the late kit release, which bans SLVT cells below x2 drive and AO
+and OA gates with more than three inputs, and raises M1 to M7 wire capacitance by 10%. The updated views are written
+with the updated kit's libraries and extraction rules, so you must use them only with that kit, and the original views
+only with the installed kit.
 
 ``make handoff`` gathers both deliveries, and ``make handoff-original`` or ``make handoff-updated`` gathers one.
 Each level of a delivery goes into its own folder.
@@ -103,8 +104,8 @@ supply pins are the M9 straps of the top and the M5 straps of the engine, and th
      - M5
      - ``scan_in[e]`` and ``scan_out[e]`` of engine e's chain
 
-Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.1 have
-the same pins, which are those of release 1.0.1. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal
+Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.2 have the
+same pins, which are those of release 1.1 and 1.0.1. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal
 pins all lie on its south edge, on M5, and face the spine in both rows.
 
 Clock
@@ -112,18 +113,18 @@ Clock
 
 The ``clk`` pin is at the middle of the south edge, on M5, at x = 328.668 um in the current layouts. From there a
 trunk runs up the middle vertical channel to the spine, and an H-tree along the spine feeds the eight engine clock
-pins. Each engine has its own tree from its ``clk`` pin (M5, at x = 77.148 um on its south edge), and the top's
-own registers are balanced to the engines' registers. The ``reg_clk`` pin is on M5 beside ``clk``, at
-x = 330.444 um, and feeds only the register port.
+pins. Each engine has its own tree from its ``clk`` pin (M5, at x = 77.148 um on its south edge), and the top's own
+registers are set about 10 ps before the engines' registers' mean, inside their span, after routing. The ``reg_clk``
+pin is on M5 beside ``clk``, at x = 330.444 um, and feeds only the register port.
 
 Your clock to the FIR front end and to the LDPC decoder must be balanced to the block's insertion delay. The port
 budgets below count from the block's own clock arrival, so a neighbour register whose clock arrives at the same time
 gets the whole budget. The constraints take this reference from the layout itself, at the top register whose clock
 arrival (midway between early and late) lies nearest the mean over all the top's own registers. It therefore moves
-with every rebuild. For release 1.1 the top's sign-off runs give the mean clock arrival at its registers as below;
+with every rebuild. For release 1.2 the top's sign-off runs give the mean clock arrival at its registers as below;
 the reference register lies nearest it.
 
-.. list-table:: Mean clock arrival at the top's registers, release 1.1
+.. list-table:: Mean clock arrival at the top's registers, release 1.2
    :header-rows: 1
 
    * - Clock
@@ -133,24 +134,24 @@ the reference register lies nearest it.
      - FF
    * - ``clk``
      - original
-     - 394.9 ps
-     - 307.0 ps
-     - 259.4 ps
+     - 375.1 ps
+     - 290.5 ps
+     - 245.0 ps
    * - ``clk``
      - updated
-     - 407.8 ps
-     - 317.3 ps
-     - 268.0 ps
+     - 386.6 ps
+     - 299.6 ps
+     - 252.8 ps
    * - ``reg_clk``
      - original
-     - 63.5 ps
-     - 47.5 ps
-     - 38.9 ps
+     - 66.1 ps
+     - 48.9 ps
+     - 39.9 ps
    * - ``reg_clk``
      - updated
-     - 63.6 ps
-     - 47.5 ps
-     - 39.0 ps
+     - 67.3 ps
+     - 49.7 ps
+     - 40.5 ps
 
 .. list-table:: Clock tree of ``clk`` at SS, from the pin to every register and SRAM
    :header-rows: 1
@@ -161,23 +162,23 @@ the reference register lies nearest it.
      - Updated delivery
    * - insertion delay, earliest sink
      -
-     - 399.5 ps
-     - 412.4 ps
+     - 392.2 ps
+     - 405.9 ps
    * - insertion delay, latest sink
      - 595 ps
-     - 459.1 ps
-     - 476.6 ps
+     - 435.7 ps
+     - 453.2 ps
    * - skew across the block
-     - 100 ps (release 1.1: 80 ps)
-     - 59.6 ps
-     - 64.2 ps
+     - 100 ps (release 1.2: 70 ps)
+     - 43.5 ps
+     - 47.3 ps
    * - insertion delay of ``reg_clk``
      -
-     - 68.7 to 70.2 ps
-     - 68.7 to 70.2 ps
+     - 71.0 to 72.8 ps
+     - 72.3 to 74.2 ps
 
 The figures come from the flat clock tree check of ``make own-checks`` and ``make eco-own-checks`` in the clean run
-of release 1.1 (run record *Release 1.1*). The checks write them to ``figures_SS.txt`` of their flat timing folders.
+of release 1.2 (run record *Release 1.2*). The checks write them to ``figures_SS.txt`` of their flat timing folders.
 The insertion delay of 595 ps is shared as 280 ps from the top's pin to each engine pin, 260 ps inside an engine and
 55 ps held back for the kit update's wire capacitance.
 
@@ -319,7 +320,7 @@ The block takes 3% of the supply as static drop on each rail, from the bump cont
 shares this as 0.5% inside the engine and 2.5% in the top. Drop in the package and in your grid above the bumps is
 outside this share.
 
-.. list-table:: Static drop at release 1.1, VDD and VSS
+.. list-table:: Static drop at release 1.2, VDD and VSS
    :header-rows: 1
 
    * - Figure
@@ -328,18 +329,18 @@ outside this share.
      - Updated delivery
    * - engine
      - 0.5%
-     - 0.16%, 0.18%
-     - 0.16%, 0.18%
+     - 0.146%, 0.173%
+     - 0.170%, 0.194%
    * - top, with the engines fed through it
      - 2.5%
-     - 1.84%, 1.38%
-     - 1.90%, 1.43%
+     - 1.834%, 1.381%
+     - 1.900%, 1.430%
    * - engine and top summed
      - 3%
-     - 1.99%, 1.56%
-     - 2.06%, 1.61%
+     - 1.981%, 1.554%
+     - 2.070%, 1.625%
 
-The figures are those of the clean run of release 1.1: its whole sign-off runs and its own checks. The block
+The figures are those of the clean run of release 1.2: its whole sign-off runs and its own checks. The block
 draws 381 mW (original) and 395 mW (updated) at TT on the workload test of the top's sign-off run.
 
 Routing layers and keep-outs
@@ -368,19 +369,20 @@ edge pins and its M9 straps. Inside the block the top's rows stop 1 um short of 
 What is not signed off
 ----------------------
 
-Both deliveries of release 1.1 are signed off at both levels by its clean ``make signoff`` run: each of the four
+Both deliveries of release 1.2 are signed off at both levels by its clean ``make signoff`` run: each of the four
 sign-off runs in it, with ``--release``, ended SIGNOFF PASS, and the project's own checks and the ECO's change count
 passed on both deliveries. What you should know beyond that:
 
-- The kit update spends most of the setup slack of the engine: the updated delivery keeps +31.1 ps at SS in the
-  engine and +114.7 ps in the top, against +133.6 ps and +138.2 ps in the original delivery.
-- Hold at FF is +10.0 ps in the engine, +10.6 ps at the top and +10.0 ps flat in the original delivery, in both
+- The kit update spends most of the setup slack of the engine: the updated delivery keeps +28.7 ps at SS in the
+  engine and +131.0 ps in the top, against +142.9 ps and +134.7 ps in the original delivery.
+- Hold at FF is +8.8 ps in the engine, +12.6 ps at the top and +8.8 ps flat in the original delivery, in both
   modes, with the constraints' 8 ps of hold uncertainty counted; the hold repair on the routed wires aims at 10 ps
   and adds no more.
-- Some engine output ports are slow at a 10 fF load: in the original engine, where placement left the port buffer
-  far from its pin, two ports reach 384 and 333 ps against the 320 ps slew limit. The top loads them less (298 ps at
-  most) and passes; if you use the engine's own views with your own load, check these ports. The updated engine
-  splits every such wire (87 to 159 ps).
+- Every engine output port's slew at SS with the constraints' 10 fF port load is at most 87.6 ps in the original
+  engine and 88.3 ps in the updated one, against the engine's 290 ps slew target, since each port's buffer
+  stands at its pin. The sign-off command's electrical check does not judge a port's far end at that load (a tool
+  row in ``signoff/pending``); the project's port slew check does. If you load the engine's outputs with more than
+  10 fF, time them with your load.
 - No test patterns and no fault coverage are delivered. Only the shift through every chain is checked.
 - Paths that touch an SRAM are timed with the kit's typical-only SRAM views at every corner, so their figures are
   estimates.

@@ -249,6 +249,78 @@ and resized 95 cells for it, which is most of the top's count. That repair was n
 The updated figures of release 1.1 against those of release 1.0.1, with each level's verdict, are in the run record
 *Release 1.1*.
 
+Release 1.2
+-----------
+
+Release 1.2 runs the same ECO stage on its own original layouts (``runs/layout_rules.rst``), with two changes: the
+repair on the extracted wires no longer calls the design repair for a slew violation, which it leaves to the slew
+ECO that follows, and at the top it aims for 125 ps of setup by sizing cells only (``eco/eco.mk``). The engine's
+port buffers now stand at their pins, so the port splits split no wire at either level. The figures below come from
+the clean ``make signoff`` run of release 1.2 (commit 86bf1e4, run record *Release 1.2*): its ``make eco-count``
+and the ECO's stage logs.
+
+.. list-table:: Changes of release 1.2 beyond the replacements
+   :header-rows: 1
+
+   * - Level
+     - Start instances
+     - Replaced
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Changed, share
+   * - det_engine
+     - 37,229
+     - 10,118 (985 swapped, 9,133 rebuilt into 23,302 cells)
+     - 336
+     - 0
+     - 481
+     - 242
+     - 957, 2.57% (limit 4%; release 1.1: 958, 2.61%)
+   * - trellis_det
+     - 14,271
+     - 787 (72 swapped, 715 rebuilt into 2,037 cells)
+     - 10
+     - 0
+     - 4
+     - 0
+     - 14, 0.10% (limit 4%; release 1.1: 281, 1.60%)
+
+In the engine the replacements take setup from +118.9 ps (start, on the updated kit's extracted wires) to -182.4 ps,
+sizing the replacements brings it to -87.3 ps, and two setup rounds to +10.6 ps (943 changes, by buffering and
+sizing the LLR paths); that is what the kit update needs (``runs/layout_rules.rst``, section *Kit update ECO
+changes*). After the ECO's routing it stands at +16.6 ps, and the routed repair takes it to +21.2 ps by the flow's
+extraction. Release 1.0's engine had stopped its setup rounds at +0.3 ps with 195 changes (section *What failed on
+the way*), short of the ECO's 10 ps setup margin, and gained the rest on the extracted wires; here the rounds reach
+the margin. How much of the difference that explains, and how the violating endpoints of the two starts compare,
+was not measured.
+In the top the kit's rebuilds of AO and OA gates with four inputs lengthen the register file's counter
+compares: the replacements take setup from +150.3 ps to +91.4 ps, the ECO's own stages leave +94.0 ps after
+routing, and the routed repair's sizing brings it to +126.4 ps with 4 registers resized and 10 hold buffers added.
+
+.. list-table:: Stages on the ECO's routed database, release 1.2
+   :header-rows: 1
+
+   * - Stage
+     - det_engine
+     - trellis_det
+   * - timing repair on the routed wires
+     - setup +16.6 to +21.2 ps, hold +9.2 ps, 946 hold buffers (none added)
+     - setup +94.0 to +126.4 ps by sizing alone, hold +5.7 to +13.1 ps, 422 to 432 hold buffers
+   * - port splits
+     - no output port over 290 ps, no wire split
+     - no output port over 270 ps, no wire split
+   * - slew stage
+     - 1 driver over 290 ps (``input724``, an HB2xp67 at 309.2 ps) with no larger cell of its kind
+     - no driver over 270 ps
+   * - weak drivers
+     - ``input724`` swapped from HB2xp67 to BUFx2, 309.2 to 109.3 ps
+     - none over 270 ps
+
+The updated figures of release 1.2 against those of release 1.1, with each level's verdict, are in the run record
+*Release 1.2*.
+
 Not run or open
 ---------------
 

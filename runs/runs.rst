@@ -238,3 +238,43 @@ the cause and the fix of each run that decided something.
      - none over real tracks
      - 0 judged markers
      - 2,768 um\ :sup:`2` (19,093 cells) and 8 ECO engines, 1.60% changed beyond the replacements
+   * - release 1.2 (``runs/release_1_2.rst``; flow of ``runs/layout_rules.rst``)
+     - 86bf1e4
+     - det_engine
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +142.9 ps
+     - 0
+     - +8.8 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 5,284 um\ :sup:`2` (37,224 cells), 933 hold buffers
+   * - release 1.2
+     - 86bf1e4
+     - trellis_det
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS
+     - +134.7 ps (flat +121.8 ps)
+     - 0
+     - +12.6 ps (FF, flat +8.8 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,377 um\ :sup:`2` (14,263 cells) and 8 engines, 422 hold buffers
+   * - release 1.2, kit-update ECO (``runs/kit_update_eco.rst``)
+     - 86bf1e4
+     - det_engine
+     - ECO on the release 1.2 database, SIGNOFF PASS with ``--release``
+     - +28.7 ps
+     - 0
+     - +9.1 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 6,168 um\ :sup:`2` (51,729 cells), 2.57% changed beyond the replacements
+   * - release 1.2, kit-update ECO (``runs/kit_update_eco.rst``)
+     - 86bf1e4
+     - trellis_det
+     - ECO on the release 1.2 database, SIGNOFF PASS with ``--release``
+     - +131.0 ps (flat +28.6 ps)
+     - 0
+     - +12.7 ps (FF, flat +9.1 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,460 um\ :sup:`2` (15,595 cells) and 8 ECO engines, 0.10% changed beyond the replacements

@@ -24,6 +24,12 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Port slew limit
+# The specification's 320 ps slew limit is set on the ports too, because a port has no limit of its own in
+# Liberty and the electrical check reads a port's limit from here.
+set_max_transition 320 [all_inputs]
+set_max_transition 320 [all_outputs]
+
 # Reference points
 set core_outside [at_mean_arrival clk]
 set port_outside [at_mean_arrival reg_clk]

@@ -73,7 +73,7 @@ handoff-original-top: $(TOP_VIEWS)/trellis_det_shift.sdc $(TOP_RESULTS)/6_final.
 # the original kit.
 $(ECO_TOP_ABSTRACT)/trellis_det.lef: $(ECO_TOP_RESULTS)/6_final.def $(ECO_ENGINE_ABSTRACT)/det_engine.lef
 	$(ECO_TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow \
-	  ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(ECO_TOP_ABSTRACT) ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(TOP_SDC)
+	  ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(ECO_TOP_ABSTRACT) ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(TOP_VIEW_SDC)
 	test -s $@
 
 $(call view_paths,$(ECO_VIEWS)/det_engine,det_engine) &: $(ECO_ENGINE_RESULTS)/6_final.gds \
@@ -82,7 +82,7 @@ $(call view_paths,$(ECO_VIEWS)/det_engine,det_engine) &: $(ECO_ENGINE_RESULTS)/6
 
 $(call view_paths,$(ECO_VIEWS)/trellis_det,trellis_det) &: $(ECO_TOP_RESULTS)/6_final.gds \
   $(ECO_TOP_ABSTRACT)/trellis_det.lef $(FLOW_SCRIPTS)/write_views.tcl
-	$(call write_views,$(ECO_TOP_FLOW),$(ECO_TOP_RESULTS),trellis_det,$(ECO_VIEWS)/trellis_det,$(TOP_SDC),$(TOP_SDC),$(TOP_SHIFT_SDC),$(ECO_TOP_ABSTRACT)/trellis_det.lef)
+	$(call write_views,$(ECO_TOP_FLOW),$(ECO_TOP_RESULTS),trellis_det,$(ECO_VIEWS)/trellis_det,$(TOP_VIEW_SDC),$(TOP_SDC),$(TOP_SHIFT_SDC),$(ECO_TOP_ABSTRACT)/trellis_det.lef)
 
 handoff-updated-engine: $(call view_paths,$(ECO_VIEWS)/det_engine,det_engine) $(ECO_ENGINE_RESULTS)/6_final.def
 	$(call handoff_level,$(ECO_VIEWS)/det_engine,det_engine,$(ECO_ENGINE_RESULTS)/6_final.def,$(HANDOFF_DIR)/updated/det_engine)

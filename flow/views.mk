@@ -3,6 +3,7 @@
 VIEW_CORNERS := slow typ fast
 ENGINE_SHIFT_SDC := $(FLOW_ROOT)/flow/constraints/det_engine_shift.sdc
 TOP_SHIFT_SDC := $(FLOW_ROOT)/flow/constraints/trellis_det_shift.sdc
+TOP_VIEW_SDC := $(FLOW_ROOT)/flow/constraints/trellis_det_views.sdc
 ENGINE_VIEWS := $(FLOW_BUILD)/views/det_engine
 TOP_VIEWS := $(FLOW_BUILD)/views/trellis_det
 
@@ -39,15 +40,16 @@ $(ENGINE_VIEWS)/det_engine_shift.sdc: $(ENGINE_RESULTS)/6_final.gds $(ENGINE_ABS
 	$(call write_views,$(ENGINE_FLOW),$(ENGINE_RESULTS),det_engine,$(ENGINE_VIEWS),$(ENGINE_VIEW_SDC),$(ENGINE_SDC),$(ENGINE_SHIFT_SDC),$(ENGINE_ABSTRACT)/det_engine.lef)
 
 # The top's abstract is written from its routed database, as the engine's is.
-$(TOP_WORK)/abstract/trellis_det.lef: $(TOP_RESULTS)/6_final.def $(call top_key,abstract,$(FLOW_SCRIPTS)/write_abstract.tcl)
+$(TOP_WORK)/abstract/trellis_det.lef: $(TOP_RESULTS)/6_final.def \
+  $(call top_key,abstract,$(FLOW_SCRIPTS)/write_abstract.tcl $(TOP_VIEW_SDC))
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_slow CORNERS=slow \
-	  ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(TOP_WORK)/abstract ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(TOP_SDC)
+	  ABSTRACT_SOURCE=6_final ABSTRACT_DIR=$(TOP_WORK)/abstract ABSTRACT_LEF_CORNER=slow VIEW_SDC=$(TOP_VIEW_SDC)
 
 views-top: $(TOP_VIEWS)/trellis_det_shift.sdc
 
 $(TOP_VIEWS)/trellis_det_shift.sdc: $(TOP_RESULTS)/6_final.gds $(TOP_WORK)/abstract/trellis_det.lef \
-  $(call top_key,views,$(FLOW_SCRIPTS)/write_views.tcl $(TOP_SHIFT_SDC),$(VIEW_CORNERS) $(value write_views))
-	$(call write_views,$(TOP_FLOW),$(TOP_RESULTS),trellis_det,$(TOP_VIEWS),$(TOP_SDC),$(TOP_SDC),$(TOP_SHIFT_SDC),$(TOP_WORK)/abstract/trellis_det.lef)
+  $(call top_key,views,$(FLOW_SCRIPTS)/write_views.tcl $(TOP_VIEW_SDC) $(TOP_SHIFT_SDC),$(VIEW_CORNERS) $(value write_views))
+	$(call write_views,$(TOP_FLOW),$(TOP_RESULTS),trellis_det,$(TOP_VIEWS),$(TOP_VIEW_SDC),$(TOP_SDC),$(TOP_SHIFT_SDC),$(TOP_WORK)/abstract/trellis_det.lef)
 
 # Whole sign-off of each level, engine first
 # The top's check of its levels reads the engine's whole run under build/signoff, so the top waits for it.

@@ -15,7 +15,7 @@ CHECK_BUILD := build/check
 PYTHON ?= python3
 
 .PHONY: all model model-check test test-function test-mutants test-floorplan-check test-content-keys test-eco-cases test-flow \
-  test-hold-count test-dont-use \
+  test-hold-count test-dont-use test-spares \
   test-early \
   signoff help
 
@@ -66,6 +66,9 @@ test-hold-count:
 test-dont-use:
 	$(PYTHON) tests/cases/dont_use/run_cases.py --dont-use $(DONT_USE_PATTERNS)
 
+test-spares:
+	$(PYTHON) tests/cases/spares/run_cases.py
+
 # Engine through global placement, equivalence and floorplan check
 test-flow: flow-ci equiv-engine
 	$(PYTHON) scripts/check_floorplan.py --level det_engine --unstitched --def $(ENGINE_WORK)/reports/3_3_place_gp/det_engine.def
@@ -87,7 +90,7 @@ test-eco-cases: kit-update-replacements-test eco-count-test test-pin-order
 	@echo "summary cases: 2 passed, 0 failed"
 
 test: model-check test-function test-mutants test-floorplan-check test-content-keys kit-update-test test-eco-cases \
-  test-hold-count test-dont-use test-flow test-early
+  test-hold-count test-dont-use test-spares test-flow test-early
 
 # Whole sign-off of both deliveries
 # Each step leaves its verdict in build/summary, and a failed step does not stop the others, so the last lines

@@ -787,6 +787,72 @@ The planned size follows the design as built. An engine synthesizes to about 32,
 routed with about 36,800, including its port, repair and hold buffers and its clock tree. With the top's about
 17,600, the block holds about 312,000 placed cells, against the statement of work's estimate of 206,000.
 
+Spare cells
+-----------
+
+Both levels carry spare cells from their first tape-out, so that a functional change after tape-out can be made in
+the metal layers alone. The spares stand in groups of one fixed mix, each with its own tie cell:
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Instance
+     - Cell
+   * - ``spare_gN_inv0``, ``spare_gN_inv1``
+     - ``INVx2_ASAP7_75t_R``
+   * - ``spare_gN_buf``
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``spare_gN_nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+   * - ``spare_gN_nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+   * - ``spare_gN_aoi21``
+     - ``AOI21x1_ASAP7_75t_R``
+   * - ``spare_gN_oai21``
+     - ``OAI21x1_ASAP7_75t_R``
+   * - ``spare_gN_xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+   * - ``spare_gN_xnor2``
+     - ``XNOR2x1_ASAP7_75t_R``
+   * - ``spare_gN_dff``
+     - ``SDFHx1_ASAP7_75t_R``
+   * - ``spare_gN_tie``, driving net ``spare_gN_lo``
+     - ``TIELOx1_ASAP7_75t_R``
+
+The cells are RVT at x1 or x2 drive, and the gates have at most three inputs, so neither the layout's don't-use
+list nor the kit update removes any of them. A group takes two stacked rows about 2.5 um wide.
+
+The groups are placed after global placement, before detailed placement, on a lattice over the rows where the
+level's logic stands. The engine's lattice is square with an 18 um pitch from (10.08, 10.08) um. The top's pitch is
+a quarter of an engine's width plus a channel, 41.08 um, with one lattice row on the spine's centre line and
+lattice columns on the centre lines of the three channels, so that its groups stand in the spine and the channels
+and none in the die margin. Each lattice point takes a group at the nearest place where two stacked rows are free
+of fixed cells, if that place is within half a pitch. The rows are then sampled every 2 um along every fourth row,
+and a sample that has no whole group within 26 um (x plus y, to the group's farthest corner) gets a group of its
+own at the nearest place. The rule is that every standard cell of a level has a whole group within 30 um, and the
+4 um between the two distances are for the cells that later stages add or move. Spares must be at least 1% and at
+most 3% of the level's placed cells. The groups are placed FIRM, so detailed placement, the tree builder's
+legalization and the kit update's ECO leave them where they are.
+
+Every input of a spare, the flip-flop's CLK, D, SE and SI included, is tied to its group's tie cell, and every
+output is left unconnected. A metal change therefore frees a spare input by moving that one connection. The clock
+pin is tied too, so the tree builder never sees a spare flip-flop as a sink. The tie nets and the combinational
+spares are marked dont_touch, so no repair buffers or resizes them. The flip-flops are left free of it, because
+the tree builder stops on a dont_touch flip-flop.
+
+A metal-only ECO uses the spares as follows:
+
+#. A spare is taken into use by moving the inputs that the change needs from its tie net, and its output is joined
+   to the nets it must drive. No cell is added, moved or resized, and only the changed nets are routed again. Their
+   antenna violations are mended with jumpers, never with diodes.
+#. A spare flip-flop is clocked from the nearest leaf of the tree that clocks the registers it works with: its CLK
+   pin joins the leaf net of that tree buffer, behind the same clock gate where those registers have one. The
+   sign-off command's frozen clock tree then lists the flip-flop as an added sink, and the ECO's configuration
+   names it under ``except`` with that reason.
+#. SE and SI stay on the tie net, so the new flip-flop shifts nothing and stays out of the chains, and the scan
+   shift check and the chain file stay as they are. The flip-flop and its fan-in lose scan coverage, and the ECO's
+   record says so.
+
 Kit update
 ----------
 

@@ -60,6 +60,7 @@ ECO_OWN_CHECKS = $(MAKE) --no-print-directory -f $(ECO_CHECKS_ROOT)/scripts/chec
   KIT_LIBS=$(KIT_UPDATE_PLATFORM)/lib/NLDM CHECKS_BUILD=$(ECO_CHECKS_BUILD)/own CHECK_THREADS=$(ECO_CHECK_THREADS) \
   CHECK_ENGINE_NETLIST=$(ECO_FINAL_ENGINE)/6_final.v CHECK_TOP_NETLIST=$(ECO_FINAL_TOP)/6_final.v \
   CHECK_TOP_DEF=$(ECO_FINAL_TOP)/6_final.def CHECK_ENGINE_DEF=$(ECO_FINAL_ENGINE)/6_final.def \
+  CHECK_SPARES_START_ENGINE=$(ECO_COUNT_START_ENGINE) CHECK_SPARES_START_TOP=$(ECO_COUNT_START_TOP) \
   ENGINE_ABSTRACT=$(ECO_FINAL_ENGINE_ABSTRACT) \
   CHECK_ENGINE_CHAINS=$(ECO_FINAL_ENGINE_CHAINS) CHECK_TOP_CHAINS=$(ECO_FINAL_TOP_CHAINS) \
   CHECK_ENGINE_REPORT=$(ECO_SIGNOFF_BUILD)/det_engine_eco/report.json \
@@ -69,7 +70,7 @@ ECO_OWN_CHECKS = $(MAKE) --no-print-directory -f $(ECO_CHECKS_ROOT)/scripts/chec
 
 eco-own-checks:
 	$(ECO_OWN_CHECKS) check-scan-shift check-xcheck check-flat-timing check-flat-timing-shift check-clock-tree check-outline \
-	  check-hold-buffers check-port-slew check-dont-use
+	  check-hold-buffers check-port-slew check-dont-use check-spares
 	$(PYTHON) $(ECO_CHECKS_ROOT)/scripts/summed_ir.py \
 	  --engine-report $(ECO_SIGNOFF_BUILD)/det_engine_eco/report.json --engine det_engine_eco \
 	  --top-report $(ECO_SIGNOFF_BUILD)/trellis_det_eco/report.json --top trellis_det_eco \

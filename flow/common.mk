@@ -40,6 +40,13 @@ SYNTH_DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDF* ICG*
 LAYOUT_DONT_USE_CELLS := *x1p*_ASAP7* $(foreach family,$(XP_FAMILIES),$(family)*xp*_ASAP7*) HB*xp*_ASAP7_75t_SL \
   DFFHQx4* SDFL*
 
+# Spare cells
+# Every cell must have a whole spare group within 30 um (x plus y). Groups are placed to reach every row within
+# 26 um, which leaves 4 um for the cells that later stages add or move.
+export SPARE_COVER_UM = 26
+SPARE_MIN_PERCENT := 1
+SPARE_MAX_PERCENT := 3
+
 # Don't-use list of the floorplan's timing repair
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/floorplan_dont_use.tcl
 

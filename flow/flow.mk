@@ -62,7 +62,7 @@ $(ENGINE_WORK)/chains.json: $(ENGINE_RESULTS)/3_3_place_gp.odb
 	test -s $@
 
 $(ENGINE_RESULTS)/3_place.odb: $(ENGINE_RESULTS)/3_3_place_gp.odb \
-  $(call engine_key,3_place,$(FLOW_SCRIPTS)/port_buffers.tcl)
+  $(call engine_key,3_place,$(FLOW_SCRIPTS)/port_buffers.tcl $(FLOW_SCRIPTS)/spares.tcl)
 	$(ENGINE_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Engine clock tree
@@ -170,7 +170,7 @@ $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(ENGINE_WORK)/c
 $(TOP_WORK)/chains.json: $(TOP_RESULTS)/3_3_place_gp.odb
 	test -s $@
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call top_key,3_place)
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(call top_key,3_place,$(FLOW_SCRIPTS)/spares.tcl)
 	$(TOP_FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Top clock tree

@@ -45,6 +45,8 @@ CORNER_SHARE = 0.35
 CLOCK_PIN_SHARE = 0.10
 
 SCAN_FLOP = re.compile(r"^SDF")
+# Spare flops stay off the chains, with every input tied, until an ECO takes one into use.
+SPARE = re.compile(r"^spare_g\d+_")
 PLAIN_STORAGE = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 PASS_CELL = re.compile(r"^(BUF|INV|HB\dx|CKINV|CKBUF)")
 INVERTING_CELL = re.compile(r"^(INV|CKINV)")
@@ -616,7 +618,7 @@ def check_scan(design, library, level, reset_sync, report):
     plain = [name for name, component in components.items() if PLAIN_STORAGE.match(component["cell"])]
     allowed = [name for name in plain if reset_sync and re.search(reset_sync, name)]
     stray = sorted(set(plain) - set(allowed))
-    scan = {name for name, component in components.items() if SCAN_FLOP.match(component["cell"])}
+    scan = {name for name, component in components.items() if SCAN_FLOP.match(component["cell"]) and not SPARE.match(name)}
     report.item("scan/flops", not stray and bool(scan),
                 f"{len(scan)} scan flops, {len(allowed)} reset synchronizer flops" if not stray and scan
                 else f"{len(stray)} flops or latches without scan: {some(stray)}" if stray else "no scan flop")

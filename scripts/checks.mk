@@ -58,10 +58,11 @@ TOP_CONTROL := --output '*_ready' --output '*_valid' --output '*_first' --output
 
 .PHONY: own-checks check-scan-shift check-scan-shift-engine check-scan-shift-top check-xcheck check-xcheck-engine \
   check-xcheck-top check-flat-timing check-flat-timing-shift check-clock-tree check-summed-ir check-outline \
-  check-hold-buffers check-port-slew check-dont-use check-dont-use-engine check-dont-use-top test-own-checks
+  check-hold-buffers check-port-slew check-dont-use check-dont-use-engine check-dont-use-top check-spares \
+  check-spares-engine check-spares-top test-own-checks
 
 own-checks: check-scan-shift check-xcheck check-flat-timing check-flat-timing-shift check-clock-tree check-summed-ir \
-  check-outline check-hold-buffers check-port-slew check-dont-use
+  check-outline check-hold-buffers check-port-slew check-dont-use check-spares
 
 # Scan shift through every chain
 check-scan-shift: check-scan-shift-engine check-scan-shift-top
@@ -147,6 +148,31 @@ check-dont-use-engine:
 check-dont-use-top:
 	$(PYTHON) $(CHECK_SCRIPTS)/dont_use_cells.py --level trellis_det --dont-use $(DONT_USE_PATTERNS) --def $(CHECK_TOP_DEF)
 
+# Spare cells of each routed level
+# With a start layout given, every spare must also stand as it did there.
+SPARE_MIX := INVx2_ASAP7_75t_R=2 BUFx2_ASAP7_75t_R=1 NAND2x1_ASAP7_75t_R=1 NOR2x1_ASAP7_75t_R=1 AOI21x1_ASAP7_75t_R=1 \
+  OAI21x1_ASAP7_75t_R=1 XOR2x1_ASAP7_75t_R=1 XNOR2x1_ASAP7_75t_R=1 SDFHx1_ASAP7_75t_R=1
+SPARE_REACH_UM := 30
+CHECK_SPARES_START_ENGINE ?=
+CHECK_SPARES_START_TOP ?=
+
+# $(1) level, $(2) DEF, $(3) extra flags
+define check_spares
+	$(PYTHON) $(CHECK_SCRIPTS)/check_spares.py --level $(1) --def $(2) --lef $(KIT_LEFS)/asap7_tech_1x_201209.lef \
+	  $(foreach lef,$(CELL_LEFS) $(SRAM_LEFS),--lef $(lef)) $(foreach mix,$(SPARE_MIX),--mix $(mix)) \
+	  --tie TIELOx1_ASAP7_75t_R --reach-um $(SPARE_REACH_UM) --min-percent $(SPARE_MIN_PERCENT) \
+	  --max-percent $(SPARE_MAX_PERCENT) $(3)
+endef
+
+check-spares: check-spares-engine check-spares-top
+
+check-spares-engine:
+	$(call check_spares,det_engine,$(CHECK_ENGINE_DEF),$(if $(CHECK_SPARES_START_ENGINE),--start $(CHECK_SPARES_START_ENGINE)))
+
+check-spares-top:
+	$(call check_spares,trellis_det,$(CHECK_TOP_DEF),--lef $(ENGINE_ABSTRACT)/det_engine.lef \
+	  $(if $(CHECK_SPARES_START_TOP),--start $(CHECK_SPARES_START_TOP)))
+
 # Top outline, channels, pin sides and layers of the routed top
 check-outline:
 	$(PYTHON) $(CHECK_SCRIPTS)/check_floorplan.py --level trellis_det --def $(CHECK_TOP_DEF) --lef $(ENGINE_ABSTRACT)/det_engine.lef
@@ -193,6 +219,10 @@ test-own-checks:
 	  --block-spef FF=$(call CHECK_TOP_SPEF,FF),$(CASE_WORK)/flat_foreign_spef)
 	$(EXPECT) --name flat_timing/hold_target --expect $(CHECK_CASES)/flat_timing/hold_target/expect -- \
 	  $(call flat_timing,$(CHECK_TOP_NETLIST),$(CHECK_ENGINE_NETLIST),$(FLAT_PARASITICS) --hold-target-ps 1000,$(CASE_WORK)/flat_hold_target)
+	@echo "cases: spare cells, on the routed engine with one spare input left floating"
+	$(PYTHON) $(CHECK_CASES)/spares/float_input.py --def $(CHECK_ENGINE_DEF) --out $(CASE_WORK)/engine_floating_spare.def
+	$(EXPECT) --name spares/floating_routed --expect $(CHECK_CASES)/spares/floating_routed/expect -- \
+	  $(call check_spares,det_engine,$(CASE_WORK)/engine_floating_spare.def)
 	@echo "cases: clock tree"
 	$(foreach case,within late_insertion wide_skew cut_short,$(EXPECT) --name clock_tree/$(case) \
 	  --expect $(CHECK_CASES)/clock_tree/$(case)/expect -- $(PYTHON) $(CHECK_SCRIPTS)/clock_tree.py \

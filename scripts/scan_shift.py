@@ -12,6 +12,8 @@ import gate_sim
 import netlist
 
 SCAN_FLOP = re.compile(r"^SDF")
+# Spare flops stay off the chains, with every input tied, until an ECO takes one into use.
+SPARE = re.compile(r"^spare_g\d+_")
 PASS_CELL = re.compile(r"^(BUF|HB\d|CKINV|INV|DLL|DHL)")
 INVERTING_CELL = re.compile(r"^(INV|CKINV)")
 PASS_INPUT = {"BUF": "A", "HB": "A", "INV": "A", "CKINV": "A", "DLL": "D", "DHL": "D"}
@@ -99,7 +101,7 @@ def trace_chains(connectivity, count, block_chains):
 
 def expected_flops(module, block_chains):
     """Scan flops of the level itself, scan flops inside its blocks, and the blocks' chains."""
-    own = sum(1 for instance in module.instances if SCAN_FLOP.match(instance.cell))
+    own = sum(1 for instance in module.instances if SCAN_FLOP.match(instance.cell) and not SPARE.match(instance.name))
     inside = sum(chain.flops for instance in module.instances if instance.cell in block_chains
                  for chain in block_chains[instance.cell])
     inner_chains = sum(len(block_chains[instance.cell]) for instance in module.instances if instance.cell in block_chains)

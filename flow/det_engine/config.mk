@@ -46,6 +46,12 @@ export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/port_buffers.tcl
 export SKIP_REPORT_METRICS = 1
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 
+# Spare cells
+# An 18 um square lattice gives about 1.5% of the engine's cells as spares, more than the 30 um reach needs.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PITCH_UM = 18
+export SPARE_ORIGIN_UM = 10.08 10.08
+
 # Scan chains, stitched after the first global placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_LEVEL = engine

@@ -49,6 +49,13 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/wire_rc.tcl
 export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
 
+# Spare cells
+# The lattice has one row on the spine's centre line and columns on the channels' centre lines, four pitches
+# apart, so no group lands in the rowless die margin.
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_PITCH_UM = $(shell echo $(ENGINE_SIZE) | awk '{printf "%.3f", ($$1 + $(TOP_CHANNEL)) / 4}')
+export SPARE_ORIGIN_UM = $(shell echo $(ENGINE_SIZE) | awk '{printf "%.3f %.3f", $(TOP_MARGIN) + $$1 + $(TOP_CHANNEL) / 2, $(TOP_MARGIN) + $$2 + $(TOP_SPINE) / 2}')
+
 # Scan chains, stitched after the first global placement
 # Chain e runs through a share of the top's flops and then through engine e's own chains.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

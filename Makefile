@@ -7,6 +7,7 @@ include scripts/checks.mk
 include eco/eco.mk
 include eco/eco_checks.mk
 include flow/handoff.mk
+include eco/metal_eco.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 4

@@ -1,10 +1,15 @@
 include = "signoff/det_engine.limits.toml"
 design = "designs/det_engine.json"
 
+# Layout folder
+# Override with -D to judge a layout elsewhere, as the metal-only ECO's configuration does.
+[vars]
+results = "build/flow/det_engine/results/asap7/det_engine/base"
+
 [files]
 synth = "build/flow/det_engine/synth/det_engine.v"
-def = "build/flow/det_engine/results/asap7/det_engine/base/6_final.def"
-gds = "build/flow/det_engine/results/asap7/det_engine/base/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"

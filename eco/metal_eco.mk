@@ -46,6 +46,9 @@ $(METAL_ENGINE_RESULTS)/5_route.odb: $(METAL_START_ENGINE) $(call metal_engine_k
 $(METAL_ENGINE_RESULTS)/6_final.gds: $(METAL_ENGINE_RESULTS)/5_route.odb $(call metal_engine_key,6_final)
 	$(METAL_ENGINE_FLOW) do-finish
 	$(METAL_ENGINE_FLOW) do-gds
+	$(PYTHON) $(FLOW_ROOT)/eco/metal_layers.py --start $(basename $(METAL_START_ENGINE)).def \
+	  --final $(METAL_ENGINE_RESULTS)/6_final.def > $(METAL_ENGINE_WORK)/layers.txt
+	cat $(METAL_ENGINE_WORK)/layers.txt
 
 $(METAL_TOP_RESULTS)/5_route.odb: $(METAL_START_TOP) $(call metal_top_key,5_route,$(METAL_TCL) $(METAL_CHANGES_TOP))
 	$(call metal_eco,$(METAL_TOP_FLOW),$(METAL_TOP_RESULTS),$(METAL_START_TOP),$(METAL_CHANGES_TOP))
@@ -54,6 +57,9 @@ $(METAL_TOP_RESULTS)/6_final.gds: $(METAL_TOP_RESULTS)/5_route.odb $(ENGINE_RESU
   $(call metal_top_key,6_final)
 	$(METAL_TOP_FLOW) do-finish
 	$(METAL_TOP_FLOW) do-gds
+	$(PYTHON) $(FLOW_ROOT)/eco/metal_layers.py --start $(basename $(METAL_START_TOP)).def \
+	  --final $(METAL_TOP_RESULTS)/6_final.def > $(METAL_TOP_WORK)/layers.txt
+	cat $(METAL_TOP_WORK)/layers.txt
 
 # Sign-off of each changed level against its routed start
 # The frozen table keeps the base layers, pins and outline, and the run takes timing, equivalence, routing, DRC

@@ -98,7 +98,8 @@ endef
 # delay cell that a repair took as a plain buffer has no larger size, so the last stage swaps such a driver for a
 # buffer.
 $(ECO_ENGINE_RESULTS)/5_route.odb: $(ECO_START_ENGINE) \
-  $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/port_splits.tcl \
+  $(call eco_engine_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/sram_clock_derate.tcl \
+  $(FLOW_SCRIPTS)/port_splits.tcl \
   $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_ENGINE_RESULTS)
 	cp $(ECO_START_ENGINE) $(ECO_ENGINE_RESULTS)/5_eco_start.odb
@@ -137,7 +138,8 @@ $(ECO_ENGINE_ABSTRACT)/det_engine_slow.lib $(ECO_ENGINE_ABSTRACT)/det_engine_fas
 
 # Top ECO on the ECO engine's views
 $(ECO_TOP_RESULTS)/5_route.odb: $(ECO_START_TOP) $(ECO_ENGINE_ABSTRACT)/det_engine.lef $(ECO_ENGINE_WORK)/chains.json \
-  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/port_splits.tcl \
+  $(call eco_top_key,5_route,$(ECO_TABLE) $(ECO_TCL) $(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/sram_clock_derate.tcl \
+  $(FLOW_SCRIPTS)/port_splits.tcl \
   $(FLOW_SCRIPTS)/eco_slew.tcl) | $(KIT_UPDATE_REPORT)
 	mkdir -p $(ECO_TOP_RESULTS)
 	cp $(ECO_START_TOP) $(ECO_TOP_RESULTS)/5_eco_start.odb

@@ -47,6 +47,9 @@ export SPARE_COVER_UM = 26
 SPARE_MIN_PERCENT := 1
 SPARE_MAX_PERCENT := 3
 
+# Routed stages' view of the SRAM clock wires
+export SRAM_CLOCK_DERATE_TCL = $(FLOW_ROOT)/flow/scripts/sram_clock_derate.tcl
+
 # Don't-use list of the floorplan's timing repair
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/flow/scripts/floorplan_dont_use.tcl
 

@@ -77,7 +77,7 @@ $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(call engine_key,5_1
 
 # Routing, then timing repair and the slew ECO on the extracted routed wires
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb \
-  $(call engine_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl)
+  $(call engine_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/sram_clock_derate.tcl $(FLOW_SCRIPTS)/eco_slew.tcl)
 	$(ENGINE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(ROUTED_REPAIR_TCL) RUN_LOG_NAME_STEM=5_3_repair
 	$(ENGINE_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_slew.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -184,7 +184,8 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call top_key,5_1_grt,$(FL
 	$(TOP_FLOW) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb \
-  $(call top_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/eco_slew.tcl $(FLOW_SCRIPTS)/top_clock_trim.tcl \
+  $(call top_key,5_route,$(ROUTED_REPAIR_TCL) $(FLOW_SCRIPTS)/sram_clock_derate.tcl $(FLOW_SCRIPTS)/eco_slew.tcl \
+  $(FLOW_SCRIPTS)/top_clock_trim.tcl \
   $(FLOW_SCRIPTS)/clock_procs.tcl)
 	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(TOP_FLOW) run RUN_SCRIPT=$(FLOW_SCRIPTS)/top_clock_trim.tcl RUN_LOG_NAME_STEM=5_3_clock

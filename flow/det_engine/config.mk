@@ -77,11 +77,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
 # on the extracted routed wires after it: routing moves clock and data wires by a few ps either way, and a margin
 # big enough to cover that before routing padded every short scan hop (runs/hold_recovery.rst). Setup is repaired
 # again on the routed wires to ROUTED_SETUP_MARGIN_PS, since the slack that placement and the global route's repair
-# leave above 60 ps varies by 20 ps or more from run to run, and release 1.0's figures are the floor.
+# leave above 60 ps varies by 20 ps or more from run to run, and release 1.0's figures are the floor. At 120 ps the
+# engine with spare cells came to +129.5 ps at sign-off, under release 1.2's +142.9 ps less 10.
 export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 5
 export ROUTED_HOLD_MARGIN_PS = 10
-export ROUTED_SETUP_MARGIN_PS = 120
+export ROUTED_SETUP_MARGIN_PS = 135
 # Repair slews to 85% of their limit at global route: a hold buffer into an SRAM input, repaired there to the
 # limit, came out of detailed routing at 342 ps against sign-off's 320 ps.
 export SLEW_MARGIN = 15

@@ -10,6 +10,7 @@ set_propagated_clock [all_clocks]
 orfs_write_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
 
 set target_ps $::env(ECO_SLEW_TARGET_PS)
+set ::slew_limit_ps 320
 set block [ord::get_db_block]
 set dont_use [split $::env(DONT_USE_CELLS)]
 
@@ -90,6 +91,15 @@ proc eco_round {block violators target_ps dont_use round} {
   foreach item $violators {
     set inst [lindex $item 0]
     set pin [lindex $item 1]
+
+    # Leave a hold buffer under the limit as it is
+    # A larger cell would take the delay away that the hold repair put there: one at an SRAM input, upsized for
+    # 304 ps, came out 6.3 ps short of hold at sign-off.
+    if {[regexp {^hold[0-9]+$} [$inst getName]] && [lindex $item 2] <= $::slew_limit_ps} {
+      puts [format "Slew ECO:   %s (%s) %.1f ps, a hold buffer under the %d ps limit, left" [$inst getName] \
+        [[$inst getMaster] getName] [lindex $item 2] $::slew_limit_ps]
+      continue
+    }
     while {[get_property [get_pins $pin] slew_max] > $target_ps} {
       set bigger [next_size [[$inst getMaster] getName] $dont_use]
       if {$bigger == ""} {

@@ -8,14 +8,15 @@
 # sharper edges over the engines, which no limit asks for, and 458 to the ECO top, which broke its 4% budget. The
 # loader sets no dont_use list, so the flow's is set here: without it the repair took SLVT and fractional-drive
 # cells that the layout keeps out. scan_en is left free, as in the clock tree stage, so that the shift paths are
-# repaired too. Fill is taken out first and put back after. The database as routed is kept as
-# 5_route_pre_repair.odb.
+# repaired too. The SRAMs' clock wires are timed as sign-off reads them (SRAM_CLOCK_DERATE_TCL). Fill is taken out
+# first and put back after. The database as routed is kept as 5_route_pre_repair.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
+source_env_var_if_exists SRAM_CLOCK_DERATE_TCL
 orfs_write_db $::env(RESULTS_DIR)/5_route_pre_repair.odb
 set block [ord::get_db_block]
 

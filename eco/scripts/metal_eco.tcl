@@ -99,10 +99,20 @@ proc metal_inverter_pair {load_pin first second} {
   [[$block findInst $first] findITerm Y] connect $inner
   [[metal_take_spare $second] findITerm A] connect $inner
   [[$block findInst $second] findITerm Y] connect $outer
+  metal_report_pin "before" $load_pin
   $load disconnect
   $load connect $outer
+  lappend ::metal_loads $load_pin
   puts "Metal ECO: $load_pin now behind $first and $second on [$net getName]"
 }
+
+# Setup and hold slack at one pin, over both corners
+proc metal_report_pin {label pin} {
+  set pin [get_pins $pin]
+  puts [format "Metal ECO: %s: %s setup %.1f ps, hold %.1f ps" $label [get_full_name $pin] \
+    [get_property $pin slack_max] [get_property $pin slack_min]]
+}
+set ::metal_loads {}
 
 # Apply the change list
 # Global routing follows the edits from here, so that it can route the touched nets at the end.
@@ -158,6 +168,9 @@ puts "Metal ECO: $touched nets routed again, $antennas antenna violations"
 # Time the result on extracted wires
 eco_extract 5_metal.spef
 eco_report_slack "metal ECO, extracted"
+foreach pin $::metal_loads {
+  metal_report_pin "after" $pin
+}
 report_checks -path_delay max -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/5_metal_setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 1 > $::env(REPORTS_DIR)/5_metal_hold.rpt
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas > 0} {

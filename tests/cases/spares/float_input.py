@@ -16,7 +16,7 @@ if not nets:
     sys.exit(f"float_input: {args.source} has no NETS section")
 
 # Drop the first spare pin from the first tie net
-tie = re.search(r"^- (spare_g\d+_lo)\b(.*?);", nets[0], re.S | re.M)
+tie = re.search(r"^\s*- (spare_g\d+_lo)\b(.*?);", nets[0], re.S | re.M)
 if not tie:
     sys.exit(f"float_input: {args.source} has no spare tie net")
 pin = re.search(r"\(\s*(spare_g\d+_(?!tie\b)[a-z0-9]+)\s+(\S+)\s*\)", tie[2])

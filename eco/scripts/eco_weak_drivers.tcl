@@ -3,8 +3,10 @@
 # upsize them, because their kind has no larger cell. On the updated kit's wires one of them, a setup buffer of the
 # top in front of an engine's boundary input, drove 440.6 ps against the 320 ps limit. This stage, after the slew
 # stage, swaps each such driver that is still over ECO_SLEW_TARGET_PS for the smallest BUF of its threshold flavour
-# that meets the target, legalizes the swapped cells alone and routes their nets again. Hold buffers are left as
-# they are, because a faster cell would take their delay away; any left over the target is reported.
+# that meets the target, legalizes the swapped cells alone and routes their nets again. Hold buffers, and every
+# delay cell under the 320 ps limit, are left as they are, because a faster cell would take away the delay that
+# the hold repair may have put there: swapping an engine port's input buffer (HB2xp67 at 293.5 ps) for a BUFx2 left
+# the updated engine 2.3 ps of hold at that port. Any left over the target is reported.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_procs.tcl]
@@ -14,6 +16,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set target $::env(ECO_SLEW_TARGET_PS)
+set slew_limit 320
 define_process_corner -ext_model_index 0 X
 eco_extract 5_route_weak.spef
 
@@ -45,6 +48,11 @@ if {[llength $weak]} {
     set name [$inst getName]
     if {[regexp {^hold[0-9]+$} $name]} {
       puts [format "Weak drivers:   %s (%s) %.1f ps, a hold buffer, left" $name [[$inst getMaster] getName] $slew]
+      continue
+    }
+    if {$slew <= $slew_limit} {
+      puts [format "Weak drivers:   %s (%s) %.1f ps, under the %d ps limit, left" $name [[$inst getMaster] getName] \
+        $slew $slew_limit]
       continue
     }
     set from [[$inst getMaster] getName]

@@ -134,8 +134,10 @@ What the ECO does
    port buffer to an output port whose slew, with the constraints' 10 fF port load, exceeds
    ``ECO_SLEW_TARGET_PS`` (the original layouts do not run this stage); the flow's slew stage, which upsizes a
    driver whose slew on the extracted wire exceeds ``ECO_SLEW_TARGET_PS``; and the ECO's own weak-driver stage,
-   which swaps a delay cell that a repair took as a plain buffer, and that still drives over the target, for a
-   buffer. Each routes its nets again.
+   which swaps a delay cell that a repair took as a plain buffer, and that still drives over the 320 ps limit, for
+   a buffer. Both leave a hold buffer under the limit at its size, and the weak-driver stage every delay cell under
+   the limit, since a faster cell takes away delay that hold needs. Each routes its nets again. The timing repair
+   times each SRAM's clock wire 25% slower at the late edge, as sign-off's extraction reads it.
 10. The flow's finish and stream steps write ``6_final.*``. For the engine, the abstract LEF and the Liberty
     views of the slow, typical and fast corners are then written, one corner a session, from the engine's views
     SDC.

@@ -636,7 +636,9 @@ block's edge, and the long wire from such a buffer slowed the port's edge. With 
 release 1.1 engine's worst ports reached 384 and 333 ps on the installed kit and 410 ps after the kit update,
 against the 320 ps slew limit. With the buffer at the pin, the long wire runs between the logic and the buffer,
 inside the block, where the design repair buffers it like any other net. Every output port must come within the
-engine's slew target of 290 ps at SS with the 10 fF load on the extracted wires. The engine's timing view gives
+engine's slew target of 290 ps at SS with the 10 fF load on the extracted wires. The constraints of both levels state the 320 ps
+slew limit on every port with ``set_max_transition``, because a port has no limit of its own in Liberty, and the
+sign-off command's electrical check reads a port's limit from them. The engine's timing view gives
 the top a port's slew from the port buffer's table, so a port that met this only through the top's smaller load
 would be hidden from the integrator.
 
@@ -750,7 +752,7 @@ Timing is closed at the SS corner (0.63 V, 100 C) with 5% OCV and 35 ps setup un
 adds 10% wire capacitance and replaces banned cells. Hold is repaired in two steps at both levels. Before routing,
 the repair aims at 5 ps of hold slack at FF. After detailed routing, a repair on the extracted routed wires aims at
 10 ps, inserts or sizes cells only where the routed wires left less, and routes their nets again. The same repair
-raises setup slack to 120 ps in the engine and 135 ps in the top by the flow's extraction, so that the figures of
+raises setup slack to 135 ps in the engine and 150 ps in the top by the flow's extraction, so that the figures of
 release 1.0 stay a floor. Routing moves clock and data wires by a few ps either way, and a single margin before
 routing that covered this had to be large (20 ps in the engine, 30 ps in the top), which padded every short scan
 hop: release 1.0 carried 3,406 hold buffers in each engine and 6,695 in the top. In the top, the repair before routing times the
@@ -767,6 +769,12 @@ timing across both levels must time each input of a gate on its own, as sign-off
 inputs of a gate that share one net as switching together (an AO32 with two inputs tied, for example) reads such
 hold paths up to 16.5 ps shorter, which once made the flat figure inside the engines 7 ps worse than the engine's
 own run. LVT is the base flavour, RVT serves paths with slack, and SLVT is at most 25% of cells.
+
+The flow's extraction reads the long clock wire from an SRAM's clock buffer up to its pin about 15% faster than the
+sign-off command's, which left an SRAM input of the updated engine 6.3 ps short of hold at sign-off while the flow
+saw +3.8 ps. The routed stages therefore time each SRAM's clock wire 25% slower at the late edge, in place of the
+constraints' 5%, and the slew stage that follows leaves any hold buffer under the 320 ps limit at its size, because a
+larger cell takes the delay away.
 
 The layout's don't-use list keeps the fractional-drive cells out, with the hold delay cells named above as the
 only exception, and every stage that repairs timing must set it. The floorplan step repairs setup before any later

@@ -321,6 +321,76 @@ routing, and the routed repair's sizing brings it to +126.4 ps with 4 registers 
 The updated figures of release 1.2 against those of release 1.1, with each level's verdict, are in the run record
 *Release 1.2*.
 
+Release 1.3
+-----------
+
+Release 1.3 runs the same ECO stage on its own original layouts, which now hold spare cells (run record *Spare
+cells and the metal-only ECO*). Three things changed in the stages after the ECO's routing. The timing repair on the
+routed wires times each SRAM's clock wire 25% slower at the late edge, as the sign-off command's extraction reads
+it. The slew stage leaves a hold buffer under the 320 ps limit at its size, and the weak-driver stage leaves every
+delay cell under that limit. In a first build the slew stage had upsized a hold buffer at an SRAM input for
+304 ps, and the weak-driver stage had swapped an engine port's input buffer (``HB2xp67`` at 293.5 ps) for a
+``BUFx2``. The updated engine then missed hold at FF by 6.3 ps and, once the SRAM clock wires were mended, kept
+only +2.3 ps at that port. The figures below come from the ECO's stage logs and ``make eco-count`` on the layouts
+that the release run rebuilt.
+
+.. list-table:: Changes of release 1.3 beyond the replacements
+   :header-rows: 1
+
+   * - Level
+     - Start instances
+     - Replaced
+     - Added
+     - Removed
+     - Resized
+     - Moved
+     - Changed, share
+   * - det_engine
+     - 37,714
+     - 9,610 (464 swapped, 9,146 rebuilt into 23,324 cells)
+     - 375
+     - 0
+     - 340
+     - 225
+     - 855, 2.27% (limit 4%, release 1.3 target 3%; release 1.2: 957, 2.57%)
+   * - trellis_det
+     - 14,899
+     - 804 (90 swapped, 714 rebuilt into 2,036 cells)
+     - 0
+     - 0
+     - 6
+     - 2
+     - 7, 0.05% (limit 4%, release 1.3 target 1%; release 1.2: 14, 0.10%)
+
+No spare was swapped or moved: the spares are RVT at x1 or x2 with at most three inputs, so none is banned, and the
+ECO locks only placed cells around its legalization, which leaves the FIRM groups as they are. ``make
+eco-own-checks`` compares every spare and tie cell of each updated level with the original.
+
+In the engine the replacements take setup from +127.8 ps (start, on the updated kit's extracted wires) to
+-186.1 ps, sizing the replacements brings it to -94.0 ps, and the setup rounds to +0.8 ps. After the ECO's routing
+it stands at +8.1 ps, and the routed repair takes it to +16.6 ps by the flow's extraction, with 970 hold buffers.
+In the top the replacements cost nothing at the start's +128.7 ps by the flow's extraction, and the routed repair's
+sizing takes the top from +97.2 ps after the ECO's routing to +129.5 ps with 268 hold buffers.
+
+.. list-table:: Stages on the ECO's routed database, release 1.3
+   :header-rows: 1
+
+   * - Stage
+     - det_engine
+     - trellis_det
+   * - timing repair on the routed wires
+     - setup +8.1 to +16.6 ps, hold +7.8 to +10.4 ps, 969 to 970 hold buffers
+     - setup +97.2 to +129.5 ps by sizing alone, hold +13.4 ps, 268 hold buffers
+   * - port splits
+     - no output port over 290 ps, no wire split
+     - no output port over 270 ps, no wire split
+   * - slew stage
+     - 1 driver over 290 ps (``input721``, an HB2xp67 at 293.5 ps) with no larger cell of its kind
+     - no driver over 270 ps
+   * - weak drivers
+     - ``input721`` left, under the 320 ps limit
+     - none over 270 ps
+
 Not run or open
 ---------------
 

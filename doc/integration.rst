@@ -12,9 +12,10 @@ specification*.
 Deliveries
 ----------
 
-The block is delivered twice, once for each kit, and both deliveries of release 1.2 (commit 86bf1e4) are signed off,
+The block is delivered twice, once for each kit, and both deliveries of release 1.3 (commit f1a4475) are signed off,
 on the strength of one ``make signoff`` run with ``--release`` from a clean checkout of that commit (the run record
-*Release 1.2*). Every figure in these notes comes from that run. Release 1.2 keeps the RTL, ports, pins and outlines
+*Release 1.3*). Every figure in these notes comes from that run. Release 1.3 keeps the RTL, ports, pins and outlines
+of release 1.2 and adds spare cells to both levels (section *Spare cells*). Release 1.2 keeps the RTL, ports, pins and outlines
 of release 1.1 (commit fae29d2) and changes its layouts: each engine port's buffer stands at its pin, no cell of the
 layout's don't-use list remains, and the top's clock branches are balanced on the routed wires. Its clock tree, timing
 views and figures therefore differ from release 1.1's. The original delivery is built on the installed ASAP7 kit. The
@@ -104,8 +105,8 @@ supply pins are the M9 straps of the top and the M5 straps of the engine, and th
      - M5
      - ``scan_in[e]`` and ``scan_out[e]`` of engine e's chain
 
-Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.2 have the
-same pins, which are those of release 1.1 and 1.0.1. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal
+Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.3 have the
+same pins, which are those of releases 1.2, 1.1 and 1.0.1. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal
 pins all lie on its south edge, on M5, and face the spine in both rows.
 
 Clock
@@ -121,10 +122,10 @@ Your clock to the FIR front end and to the LDPC decoder must be balanced to the 
 budgets below count from the block's own clock arrival, so a neighbour register whose clock arrives at the same time
 gets the whole budget. The constraints take this reference from the layout itself, at the top register whose clock
 arrival (midway between early and late) lies nearest the mean over all the top's own registers. It therefore moves
-with every rebuild. For release 1.2 the top's sign-off runs give the mean clock arrival at its registers as below;
+with every rebuild. For release 1.3 the top's sign-off runs give the mean clock arrival at its registers as below;
 the reference register lies nearest it.
 
-.. list-table:: Mean clock arrival at the top's registers, release 1.2
+.. list-table:: Mean clock arrival at the top's registers, release 1.3
    :header-rows: 1
 
    * - Clock
@@ -134,24 +135,24 @@ the reference register lies nearest it.
      - FF
    * - ``clk``
      - original
-     - 375.1 ps
-     - 290.5 ps
-     - 245.0 ps
+     - 387.0 ps
+     - 299.2 ps
+     - 252.1 ps
    * - ``clk``
      - updated
-     - 386.6 ps
-     - 299.6 ps
-     - 252.8 ps
+     - 399.8 ps
+     - 309.5 ps
+     - 260.9 ps
    * - ``reg_clk``
      - original
-     - 66.1 ps
-     - 48.9 ps
-     - 39.9 ps
+     - 63.0 ps
+     - 47.3 ps
+     - 38.9 ps
    * - ``reg_clk``
      - updated
-     - 67.3 ps
-     - 49.7 ps
-     - 40.5 ps
+     - 64.0 ps
+     - 47.9 ps
+     - 39.4 ps
 
 .. list-table:: Clock tree of ``clk`` at SS, from the pin to every register and SRAM
    :header-rows: 1
@@ -162,23 +163,23 @@ the reference register lies nearest it.
      - Updated delivery
    * - insertion delay, earliest sink
      -
-     - 392.2 ps
-     - 405.9 ps
+     - 404.3 ps
+     - 416.1 ps
    * - insertion delay, latest sink
      - 595 ps
-     - 435.7 ps
-     - 453.2 ps
+     - 461.9 ps
+     - 480.6 ps
    * - skew across the block
-     - 100 ps (release 1.2: 70 ps)
-     - 43.5 ps
-     - 47.3 ps
+     - 100 ps (release 1.3: 70 ps)
+     - 57.6 ps
+     - 64.5 ps
    * - insertion delay of ``reg_clk``
      -
-     - 71.0 to 72.8 ps
-     - 72.3 to 74.2 ps
+     - 68.1 to 69.8 ps
+     - 69.1 to 70.8 ps
 
 The figures come from the flat clock tree check of ``make own-checks`` and ``make eco-own-checks`` in the clean run
-of release 1.2 (run record *Release 1.2*). The checks write them to ``figures_SS.txt`` of their flat timing folders.
+of release 1.3 (run record *Release 1.3*). The checks write them to ``figures_SS.txt`` of their flat timing folders.
 The insertion delay of 595 ps is shared as 280 ps from the top's pin to each engine pin, 260 ps inside an engine and
 55 ps held back for the kit update's wire capacitance.
 
@@ -189,7 +190,8 @@ Every input of the top except ``ext_ready`` goes straight into a register at the
 one. The budgets below are the time outside the block, from your register's clock to the pin for an input and from
 the pin to your register's clock for an output. The block meets hold with a minimum external delay of 0. Every
 input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF in the constraints, so your drivers
-must be at least that strong and your loads no larger. A budget of 590 ps leaves the block 1,176 - 35 - 590 =
+must be at least that strong and your loads no larger. The constraints also hold every port to the 320 ps slew
+limit (``set_max_transition``), and the sign-off command's electrical check judges each port against it. A budget of 590 ps leaves the block 1,176 - 35 - 590 =
 551 ps for its own part of the path.
 
 .. list-table:: Budgets outside the block
@@ -262,7 +264,8 @@ The scan design has 13 chains, four in the engine and nine at the top, and you r
 ports. Top chain e (0 to 7) is in the ``clk`` domain, enters engine e's four chains one after another from
 ``scan_in[e]``, and then passes through a share of the top's own flops to ``scan_out[e]``. Chain 8 holds the
 register port's flops on ``reg_clk``. Every flip-flop is a scan flip-flop except the reset synchronizers, and every
-clock gate's test enable is tied to ``scan_en``.
+clock gate's test enable is tied to ``scan_en``. The spare flip-flops (section *Spare cells*) are scan flip-flops
+on no chain, with every input tied low.
 
 .. list-table:: Chains
    :header-rows: 1
@@ -292,6 +295,40 @@ whatever level the resets are at, because only the reset synchronizers, which ar
 reset. ``make own-checks`` shifts random bits through every chain of the routed netlists and compares what leaves
 with the recorded length and inversion.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a functional change made in the metal layers alone. They stand in groups of ten,
+each with its own tie cell, and every standard cell of a level has a whole group within 30 um (x plus y). The
+*Trellis detector specification* gives the group's mix, the pattern and how a change takes a spare into use.
+
+.. list-table:: Spares in each level
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spares
+     - Share of the level's placed cells
+   * - ``det_engine``
+     - 55
+     - 550
+     - 1.46%
+   * - ``trellis_det``
+     - 41
+     - 410
+     - 2.75%
+
+Each group holds two ``INVx2``, one each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, ``XNOR2x1`` and the scan flip-flop ``SDFHx1``, all RVT, and a ``TIELOx1``. The instances are named
+``spare_gN_<role>`` and their tie nets ``spare_gN_lo``, so you can find them in the netlist, the DEF and the GDS.
+In the netlist every spare input is on its group's tie net and every spare output is unconnected. Your netlist checks
+will therefore see about a thousand tied inputs and unconnected outputs per level that belong to no function. The
+kit update's ECO keeps every spare where it stands, so both deliveries hold the same spares in the same places.
+
+``make metal-eco`` runs a change list on a copy of each level's routed database and routes only the nets that it
+changes. The change lists in ``eco/metal`` are a trial, which puts a pair of spare inverters ahead of one register
+input in each level and is not delivered (run record *Spare cells and the metal-only ECO*).
+
 Power
 -----
 
@@ -320,7 +357,7 @@ The block takes 3% of the supply as static drop on each rail, from the bump cont
 shares this as 0.5% inside the engine and 2.5% in the top. Drop in the package and in your grid above the bumps is
 outside this share.
 
-.. list-table:: Static drop at release 1.2, VDD and VSS
+.. list-table:: Static drop at release 1.3, VDD and VSS
    :header-rows: 1
 
    * - Figure
@@ -329,19 +366,19 @@ outside this share.
      - Updated delivery
    * - engine
      - 0.5%
-     - 0.146%, 0.173%
-     - 0.170%, 0.194%
+     - 0.167%, 0.186%
+     - 0.169%, 0.188%
    * - top, with the engines fed through it
      - 2.5%
-     - 1.834%, 1.381%
-     - 1.900%, 1.430%
+     - 1.839%, 1.384%
+     - 1.907%, 1.436%
    * - engine and top summed
      - 3%
-     - 1.981%, 1.554%
-     - 2.070%, 1.625%
+     - 2.006%, 1.570%
+     - 2.077%, 1.624%
 
-The figures are those of the clean run of release 1.2: its whole sign-off runs and its own checks. The block
-draws 381 mW (original) and 395 mW (updated) at TT on the workload test of the top's sign-off run.
+The figures are those of the clean run of release 1.3: its whole sign-off runs and its own checks. The block
+draws 382 mW (original) and 396 mW (updated) at TT on the workload test of the top's sign-off run.
 
 Routing layers and keep-outs
 ----------------------------
@@ -369,20 +406,23 @@ edge pins and its M9 straps. Inside the block the top's rows stop 1 um short of 
 What is not signed off
 ----------------------
 
-Both deliveries of release 1.2 are signed off at both levels by its clean ``make signoff`` run: each of the four
+Both deliveries of release 1.3 are signed off at both levels by its clean ``make signoff`` run: each of the four
 sign-off runs in it, with ``--release``, ended SIGNOFF PASS, and the project's own checks and the ECO's change count
 passed on both deliveries. What you should know beyond that:
 
-- The kit update spends most of the setup slack of the engine: the updated delivery keeps +28.7 ps at SS in the
-  engine and +131.0 ps in the top, against +142.9 ps and +134.7 ps in the original delivery.
-- Hold at FF is +8.8 ps in the engine, +12.6 ps at the top and +8.8 ps flat in the original delivery, in both
-  modes, with the constraints' 8 ps of hold uncertainty counted; the hold repair on the routed wires aims at 10 ps
-  and adds no more.
-- Every engine output port's slew at SS with the constraints' 10 fF port load is at most 87.6 ps in the original
-  engine and 88.3 ps in the updated one, against the engine's 290 ps slew target, since each port's buffer
-  stands at its pin. The sign-off command's electrical check does not judge a port's far end at that load (a tool
-  row in ``signoff/pending``); the project's port slew check does. If you load the engine's outputs with more than
-  10 fF, time them with your load.
+- The kit update spends most of the setup slack of the engine: the updated delivery keeps +25.0 ps at SS in the
+  engine and +117.5 ps in the top, against +145.8 ps and +128.7 ps in the original delivery. The updated
+  top's figure is 3.5 ps under the floor that release 1.3 set itself (release 1.2's less 10 ps), on the path from
+  ``scan_in[4]`` into engine 4.
+- Hold at FF is +10.1 ps in the engine, +13.1 ps at the top and +10.1 ps flat in the original delivery, in
+  both modes, with the constraints' 8 ps of hold uncertainty counted; the hold repair on the routed wires aims at
+  10 ps and adds no more.
+- Every engine output port's slew at SS with the constraints' 10 fF port load is at most 185.2 ps in the original
+  engine and 216.0 ps in the updated one, against the engine's 290 ps slew target. The constraints hold every port
+  of both levels to the 320 ps limit, and the sign-off command's electrical check passes it at every level. If you
+  load the engine's outputs with more than 10 fF, time them with your load.
+- Each level carries its spare cells in both deliveries. They are part of the netlist, the DEF and the GDS, with
+  their inputs tied low and their outputs unconnected.
 - No test patterns and no fault coverage are delivered. Only the shift through every chain is checked.
 - Paths that touch an SRAM are timed with the kit's typical-only SRAM views at every corner, so their figures are
   estimates.

@@ -278,3 +278,53 @@ the cause and the fix of each run that decided something.
      - none over real tracks
      - 0 judged markers
      - 2,460 um\ :sup:`2` (15,595 cells) and 8 ECO engines, 0.10% changed beyond the replacements
+   * - spares, first build (``runs/spare_cells.rst``)
+     - a47d09b
+     - det_engine
+     - whole sign-off run, SIGNOFF PASS
+     - +129.5 ps, under release 1.2's floor
+     - 0
+     - +5.3 ps (FF)
+     - none over real tracks
+     - 0 judged markers
+     - 5,360 um\ :sup:`2`, 550 spares
+   * - release 1.3 (``runs/release_1_3.rst``; ``runs/spare_cells.rst``)
+     - f1a4475
+     - det_engine
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS with ``--release``
+     - +145.8 ps
+     - 0
+     - +10.1 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 5,360.6 um\ :sup:`2`, 550 spares, 953 hold buffers
+   * - release 1.3
+     - f1a4475
+     - trellis_det
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS with ``--release``
+     - +128.7 ps (flat +129.4 ps)
+     - 0
+     - +13.1 ps (FF, flat +10.1 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,443.7 um\ :sup:`2` and 8 engines, 410 spares, 268 hold buffers
+   * - release 1.3, kit-update ECO (``runs/kit_update_eco.rst``)
+     - f1a4475
+     - det_engine
+     - ECO on the release 1.3 database, SIGNOFF PASS with ``--release``
+     - +25.0 ps
+     - 0
+     - +10.3 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 6,243.9 um\ :sup:`2`, 855 (2.27%) changed beyond the replacements
+   * - release 1.3, kit-update ECO (``runs/kit_update_eco.rst``)
+     - f1a4475
+     - trellis_det
+     - ECO on the release 1.3 database, SIGNOFF PASS with ``--release``
+     - +117.5 ps (flat +24.8 ps), under the release 1.3 floor of +121.0 ps
+     - 0
+     - +13.1 ps (FF, flat +10.3 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,525.9 um\ :sup:`2` and 8 ECO engines, 7 (0.05%) changed beyond the replacements

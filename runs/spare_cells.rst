@@ -93,13 +93,6 @@ SRAM's clock wire 25% slower at the late edge, in place of the constraints' 5%
 input to ``BUFx3_ASAP7_75t_SL`` for a slew of 304 ps. A hold buffer under the 320 ps limit is now left as it is, as
 the weak-driver stage already did.
 
-.. list-table:: Release 1.2 against release 1.3 (original / updated delivery)
-   :header-rows: 1
-
-   * - Figure
-     - Release 1.3 target
-     - Release 1.2
-     - Release 1.3
 .. list-table:: Release 1.2 against release 1.3 (original; updated delivery)
    :header-rows: 1
 

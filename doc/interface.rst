@@ -261,9 +261,10 @@ Where requests meet
    * - A register access while the core is in reset
      - It ends with ``reg_slverr`` and has no effect.
    * - A register access in progress when the core reset is asserted
-     - The port sees the core reset through a synchronizer, up to about 3 ``reg_clk`` cycles after ``rst_n`` falls.
-       An access that the core completes before that ends normally, and its write is then cleared by the reset. One
-       still waiting when the port sees the reset ends with ``reg_slverr``.
+     - The core takes no access after the first ``clk`` edge that follows the fall of ``rst_n``. An access that it
+       took up to that edge ends normally if the port sees its acknowledge before it sees the reset, and a read
+       then returns the value read before the reset. Its write is then cleared by the reset. Any other access ends
+       with ``reg_slverr`` once the port sees the reset, up to about 3 ``reg_clk`` cycles after ``rst_n`` falls.
    * - ``apr_first`` in the middle of a stream after the pass that reads it has started
      - The stream restarts at position 0 and ERRORS bit 3 is set. The running pass stalls until the restarted stream
        has written the words it needs, but it has already read earlier positions of the old stream, so its extrinsic
@@ -285,7 +286,15 @@ keep their contents, but no value in them is used before it is written again. Th
 LDPC decoder must drop it too. After the reset the first sample beat accepted must carry ``smp_first`` and the first
 a priori beat of a pass ``apr_first``. Beats without the marker are discarded.
 
+``smp_ready``, ``apr_ready``, ``ext_valid`` and ``ext_first`` fall as soon as ``rst_n`` falls, before the next
+``clk`` edge, and stay low until the reset has ended, so no beat is transferred at a ``clk`` edge at which ``rst_n``
+is low. A sample or a priori beat that is offered as the reset begins waits through it like any other beat, and is
+taken once the port is ready again. An extrinsic beat that was shown and not taken is dropped with the sector, and
+``ext_data`` keeps its last value.
+
 A register-port reset alone clears the port and its half of the handshake, and leaves the core running.
+``reg_ready``, ``reg_slverr`` and ``reg_rdata`` fall as soon as ``reg_rst_n`` falls and stay low until the port has
+left reset, so no access ends at a ``reg_clk`` edge at which ``reg_rst_n`` is low.
 
 Timing at the ports
 -------------------
@@ -312,7 +321,10 @@ balanced to the same insertion delay.
      -
      - 3.0 ns
 
-Every port is registered inside the block, and every input is meant to be driven from a register of the
-neighbour and every output to end at one. The one input that meets logic before its register is ``ext_ready``,
-which enables the output register through a single gate, because the next beat must be shown in the cycle after a
-beat is taken.
+Every input goes to a register inside the block and every output comes from one, and every input is meant to
+be driven from a register of the neighbour and every output to end at one. The one input that meets logic before
+its register is ``ext_ready``, which enables the output register through a single gate, because the next beat must
+be shown in the cycle after a beat is taken. ``smp_ready``, ``apr_ready``, ``ext_valid`` and ``ext_first`` pass an AND
+gate with the output of the core reset synchronizer after their register, and ``reg_ready``, ``reg_slverr`` and
+``reg_rdata`` one with the output of the register-port reset synchronizer, so that they fall as a reset is asserted
+(see Resets).

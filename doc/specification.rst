@@ -616,7 +616,10 @@ clock to the pin, whatever the insertion delay is.
      - 3.0 ns
 
 Every stream input of the top except ``ext_ready`` goes straight into a register at the pin, and every output
-comes from one. The readies are computed from these registers, so a ready cannot see the beat offered in its own
+comes from one. The handshake outputs and ``ext_first`` then pass an AND gate with the core reset synchronizer's
+output, and the register port's outputs one with its own synchronizer's output, so that each falls as soon as its
+reset is asserted. The registers behind them clear at a later edge, because every flip-flop but the synchronizers
+is a scan flip-flop with a synchronous reset. The readies are computed from these registers, so a ready cannot see the beat offered in its own
 cycle. To avoid taking a beat that the block cannot hold, each ready drops for one cycle after any cycle in which the
 beat it may have admitted could close its port. The beats reach the engines' spine registers two cycles after they
 are taken. ``ext_ready`` enables the output register through one gate and is copied into a register, and the FIFO's

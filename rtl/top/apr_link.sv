@@ -3,6 +3,7 @@
 module apr_link (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            apr_valid,
   input  logic            apr_first,
   input  logic            apr_stop,
@@ -36,6 +37,7 @@ module apr_link (
   logic                  pin_first;
   logic                  pin_stop;
   logic [47:0]           pin_data;
+  logic                  ready;
   logic                  ready_seen;
   logic                  take;
   logic                  take_stop;
@@ -112,12 +114,15 @@ module apr_link (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= CLOSED;
-      apr_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       state <= state_next;
-      apr_ready <= (state_next != CLOSED) & !(apr_ready & may_close);
+      ready <= (state_next != CLOSED) & !(ready & may_close);
     end
   end
+
+  // Drop ready as rst_n falls
+  assign apr_ready = ready & port_rst_n;
 
   // Report stops and dropped or restarting beats
   assign sector_end = take_stop;

@@ -3,6 +3,7 @@
 module ext_link (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            port_rst_n,
   input  logic            scan_en,
   input  logic [7:0]      engine_valid,
   input  logic [7:0]      engine_first,
@@ -31,6 +32,8 @@ module ext_link (
   logic [48:0]      candidate;
   logic             candidate_valid;
   logic             load;
+  logic             valid;
+  logic             first;
 
   // Take each engine output next to its pins
   always_ff @(posedge clk) begin
@@ -96,19 +99,23 @@ module ext_link (
 
   // Load the port register when it is empty or its beat is taken
   // ext_ready reaches only this load enable and its own copy, which keeps the port's input path to one gate.
-  assign load = ext_ready | !ext_valid;
+  assign load = ext_ready | !valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ext_valid <= 1'b0;
-      ext_first <= 1'b0;
+      valid <= 1'b0;
+      first <= 1'b0;
     end else if (load) begin
-      ext_valid <= candidate_valid;
+      valid <= candidate_valid;
       if (candidate_valid) begin
-        ext_first <= candidate[48];
+        first <= candidate[48];
       end
     end
   end
+
+  // Withdraw the beat as rst_n falls
+  assign ext_valid = valid & port_rst_n;
+  assign ext_first = first & port_rst_n;
 
   always_ff @(posedge clk) begin
     if (load && candidate_valid) begin

@@ -47,6 +47,8 @@ module reg_file (
 
   // Take a new request once
   // Address, direction and write data come from the register port and stay stable while the request is high.
+  // The core reset clears the acknowledge while the request may still be high, so no access is taken in reset,
+  // and the response of an access taken before it stays as it was.
   sync_cell u_request_sync (
     .clk(clk),
     .rst_n(1'b1),
@@ -54,7 +56,7 @@ module reg_file (
     .q(request_sync)
   );
 
-  assign access = request_sync & !acknowledge;
+  assign access = request_sync & !acknowledge & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -27,6 +27,9 @@ module reg_port (
   logic fail;
   logic issue;
   logic done;
+  logic ready;
+  logic error;
+  logic [31:0] rdata;
 
   // Bring the acknowledge and the core reset into this clock
   sync_cell u_acknowledge_sync (
@@ -47,7 +50,7 @@ module reg_port (
   // A new request waits for the previous acknowledge to fall, also after a reset of this port, so the core
   // sees every request rise exactly once. While the core is in reset an access, or a request still waiting,
   // ends at once with an error.
-  assign access = reg_sel & reg_enable & !reg_ready;
+  assign access = reg_sel & reg_enable & !ready;
   assign fail = (access | request) & !core_running;
   assign issue = access & core_running & !request & !acknowledge_sync;
   assign done = request & core_running & acknowledge_sync;
@@ -55,13 +58,13 @@ module reg_port (
   always_ff @(posedge reg_clk) begin
     if (!rst_n) begin
       request <= 1'b0;
-      reg_ready <= 1'b0;
-      reg_slverr <= 1'b0;
-      reg_rdata <= '0;
+      ready <= 1'b0;
+      error <= 1'b0;
+      rdata <= '0;
     end else begin
-      reg_ready <= fail | done;
-      reg_slverr <= fail | (done & response_error);
-      reg_rdata <= done ? response_rdata : '0;
+      ready <= fail | done;
+      error <= fail | (done & response_error);
+      rdata <= done ? response_rdata : '0;
       if (issue) begin
         request <= 1'b1;
       end else if (fail || done) begin
@@ -69,6 +72,13 @@ module reg_port (
       end
     end
   end
+
+  // Clear the response as reg_rst_n falls
+  // rst_n comes from the synchronizer, which the reset clears at once, while the registers clear only at the
+  // next edge.
+  assign reg_ready = ready & rst_n;
+  assign reg_slverr = error & rst_n;
+  assign reg_rdata = rdata & {32{rst_n}};
 
   // Hold the access for the core
   always_ff @(posedge reg_clk) begin

@@ -3,6 +3,7 @@
 module sample_dist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             smp_valid,
   input  logic             smp_first,
   input  logic [23:0]      smp_data,
@@ -23,6 +24,7 @@ module sample_dist (
   logic        pin_valid;
   logic        pin_first;
   logic [23:0] pin_data;
+  logic        ready;
   logic        ready_seen;
   logic        take;
   logic        in_sector;
@@ -97,12 +99,17 @@ module sample_dist (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       full <= 1'b0;
-      smp_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
       full <= full_next;
-      smp_ready <= !full_next & !(smp_ready & last_pending);
+      ready <= !full_next & !(ready & last_pending);
     end
   end
+
+  // Drop ready as rst_n falls
+  // The registers clear only at the second edge after rst_n falls, so the port is gated by the synchronizer's
+  // output, which the reset clears at once.
+  assign smp_ready = ready & port_rst_n;
 
   // Report sector starts and dropped beats
   assign sector_start = take & pin_first;

@@ -135,6 +135,7 @@ module trellis_det (
   sample_dist u_sample_dist (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(core_sync_rst_n),
     .smp_valid(smp_valid),
     .smp_first(smp_first),
     .smp_data(smp_data),
@@ -153,6 +154,7 @@ module trellis_det (
   apr_link u_apr_link (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(core_sync_rst_n),
     .apr_valid(apr_valid),
     .apr_first(apr_first),
     .apr_stop(apr_stop),
@@ -173,6 +175,7 @@ module trellis_det (
   ext_link u_ext_link (
     .clk(clk),
     .rst_n(core_rst_n),
+    .port_rst_n(core_sync_rst_n),
     .scan_en(scan_en),
     .engine_valid(engine_ext_valid),
     .engine_first(engine_ext_first),

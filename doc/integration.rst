@@ -187,7 +187,8 @@ Port timing
 -----------
 
 Every input of the top except ``ext_ready`` goes straight into a register at the pin, and every output comes from
-one. The budgets below are the time outside the block, from your register's clock to the pin for an input and from
+one. The handshake outputs, ``ext_first`` and the register port's outputs then pass one AND gate with a reset
+synchronizer's output, so that they fall as soon as a reset is asserted. The budgets below are the time outside the block, from your register's clock to the pin for an input and from
 the pin to your register's clock for an output. The block meets hold with a minimum external delay of 0. Every
 input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF in the constraints, so your drivers
 must be at least that strong and your loads no larger. The constraints also hold every port to the 320 ps slew
@@ -252,10 +253,16 @@ resets to zero, and SCALE if you need another shift than 3. The taps are capture
 sample beat, so write them before the first sector. An access made while the core is in reset ends with
 ``reg_slverr`` and has no effect.
 
-After a core reset the first sample beat must carry ``smp_first`` and the first a priori beat of a pass
-``apr_first``, and beats without the marker are discarded. The sector in progress is lost, so the LDPC decoder must
-drop it too. A register-port reset alone leaves the core running, and a core reset alone leaves the register port
-running.
+``smp_ready``, ``apr_ready``, ``ext_valid`` and ``ext_first`` fall as soon as ``rst_n`` falls, and ``reg_ready``,
+``reg_slverr`` and ``reg_rdata`` as soon as ``reg_rst_n`` falls, so no beat is transferred and no access ends at a
+clock edge inside a reset. A beat that your sender offers as the reset begins simply waits through it.
+
+After a core reset the first sample beat must carry ``smp_first``, and sample beats without it are discarded. The a
+priori link stays closed until the first pass after the reset has finished, and then discards beats until one with
+``apr_first`` or ``apr_stop``. The sector in progress is lost, so the LDPC decoder must drop it too. A register-port
+reset alone leaves the core running, and a core reset alone leaves the register port running. A register access that
+the master holds through a register-port reset is issued again after it, so a write that had already reached the
+core is made twice.
 
 Scan
 ----

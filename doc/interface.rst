@@ -39,7 +39,7 @@ Ports
      - in
      - 24
      - ``clk``
-     - four samples, lane k (bits 6k + 5 to 6k) is sample 4n + k of beat n
+     - four two's-complement samples, lane k (bits 6k + 5 to 6k) is sample 4n + k of beat n
    * - ``smp_first``
      - in
      - 1
@@ -54,7 +54,7 @@ Ports
      - in
      - 48
      - ``clk``
-     - lane e (bits 6e + 5 to 6e) is the a priori value for engine e at one segment position
+     - lane e (bits 6e + 5 to 6e) is the two's-complement a priori value for engine e at one segment position
    * - ``apr_first``
      - in
      - 1
@@ -74,7 +74,7 @@ Ports
      - out
      - 48
      - ``clk``
-     - lane e is engine e's extrinsic value at one segment position
+     - lane e is engine e's two's-complement extrinsic value at one segment position
    * - ``ext_first``
      - out
      - 1
@@ -148,15 +148,17 @@ A priori values
 ~~~~~~~~~~~~~~~
 
 A pass's a priori stream is 4,608 beats, beat n holding position n of every segment, and its first beat carries
-``apr_first``. ``apr_ready`` is low while a pass runs, because the pass may still read the bank. When every engine
-has finished a pass, the link opens for the LDPC decoder's answer, which is one of these:
+``apr_first``. When every engine has finished a pass, the link opens for the LDPC decoder's answer, which is one of
+these:
 
 * the stream for the next pass, starting with a beat with ``apr_first``
 * one beat with ``apr_stop``, which ends the sector
 
 The next pass starts as soon as positions 0 to 143 (words 0 to 7) are written in every engine. From then on the
 engines stall whenever the acquisition would read a word that is not yet written, so the stream may arrive at any
-rate. ``apr_ready`` stays low after the stream's last beat until the pass that uses it has finished.
+rate, and the link stays open for the rest of it while the pass runs. The stream's last beat closes the link until
+the pass that reads it has finished, because that pass may still read the bank. A stop beat closes it until pass 0
+of the next sector has finished.
 
 While the link waits for a first beat or a stop beat, and while only the last beat of a stream is missing,
 ``apr_ready`` is low in every cycle that follows a cycle in which it was high. Such a beat is therefore taken at most
@@ -173,8 +175,10 @@ Registers
 
 Accesses use two phases on ``reg_clk``. In the setup phase ``reg_sel`` is high and ``reg_enable`` low. In the
 access phase both are high, and the phase ends in the cycle in which ``reg_ready`` is high. ``reg_addr``,
-``reg_write`` and ``reg_wdata`` must stay stable until then. Each access crosses into the core clock domain and back,
-so it takes several ``reg_clk`` cycles.
+``reg_write`` and ``reg_wdata`` must stay stable until then. Each access crosses into the core clock domain and back.
+While the core is out of reset, ``reg_ready`` is high at the 4th or 5th ``reg_clk`` edge after the first edge of the
+access phase, and at the 6th at most when the access follows another at once. A read returns every change that the
+core made before the first edge of its access phase.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -193,7 +197,7 @@ so it takes several ``reg_clk`` cycles.
      - TAPS
      - RW
      - 0x00000000
-     - h0 in bits 5 to 0, h1 in 11 to 6, h2 in 17 to 12, h3 in 23 to 18, h4 in 29 to 24, each signed
+     - h0 in bits 5 to 0, h1 in 11 to 6, h2 in 17 to 12, h3 in 23 to 18, h4 in 29 to 24, each two's complement
    * - 0x008
      - SCALE
      - RW
@@ -203,8 +207,9 @@ so it takes several ``reg_clk`` cycles.
      - STATUS
      - RO
      - 0x00000000
-     - bit 0 pass running, bit 1 next bank full, bit 2 sector active, bits 7 to 4 number of the running or last
-       pass of the active sector (stays at 15 beyond, reads 0 between sectors)
+     - bit 0 pass running, bit 1 next bank full (from a sector's last sample beat until its pass 0 starts), bit 2
+       sector active (from the start of pass 0 until the sector's stop beat), bits 7 to 4 number of the running or
+       last pass of the active sector (stays at 15 beyond, reads 0 between sectors)
    * - 0x010
      - SECTORS
      - RO
@@ -225,6 +230,38 @@ so it takes several ``reg_clk`` cycles.
 Unused bits read as zero and are ignored on writes. An access to any other offset, an access with ``reg_addr``
 bits 1 and 0 not zero, and a write to an RO register end with ``reg_slverr`` and have no effect.
 
+The core's registers change a fixed number of ``clk`` cycles after the port events below, counted from the edge at
+which the beat is transferred. A pass starts in the core, where the ports cannot see it, so its changes are given
+from the event that lets it start.
+
+.. list-table:: Register changes after port events
+   :header-rows: 1
+
+   * - Event
+     - Change
+     - ``clk`` cycles
+   * - sample beat discarded, ``smp_first`` in a sector, a priori beat discarded, ``apr_first`` in a stream
+     - ERRORS bit 0, 1, 2 or 3 set
+     - 1
+   * - a sector's last sample beat
+     - STATUS bit 1 set
+     - 1
+   * - a sector's last sample beat and the previous sector's stop beat
+     - pass 0 starts: STATUS bits 0 and 2 set. One cycle later STATUS bit 1 clears and ``smp_ready`` rises
+     - 14 after the sample beat or 2 after the stop beat, whichever is later
+   * - stop beat
+     - STATUS bit 2 and bits 7 to 4 cleared, SECTORS incremented
+     - 1
+   * - a priori beat of position 143
+     - the next pass starts: STATUS bit 0 set, bits 7 to 4 incremented
+     - 14
+   * - a pass's last extrinsic beat
+     - STATUS bit 0 cleared, PASSES incremented, ``apr_ready`` high
+     - 0 at most, earlier while ``ext_ready`` holds the last beats back
+
+STATUS bit 2 is low for only one cycle between two sectors that follow at once, so a read rarely sees it low, and
+SECTORS is the register that counts sector ends.
+
 Where requests meet
 -------------------
 
@@ -238,12 +275,13 @@ Where requests meet
        first accepted sample beat, so the sector in progress and every pass already started keep their values.
    * - TAPS written twice before a sector's first beat
      - The later value is used.
-   * - TAPS written in the same core cycle as a sector's first beat is accepted
-     - The sector keeps the old value, and the new one applies from the next sector.
+   * - TAPS written in the core at the ``clk`` edge after the one at which a sector's first beat is transferred
+     - The sector keeps the old value, and the new one applies from the next sector. A write made at the transfer
+       edge or earlier applies to this sector.
    * - ERRORS cleared by a write in the same core cycle as a new error event of the same bit
      - The bit stays set.
-   * - A priori beats offered while a pass runs
-     - ``apr_ready`` is low, and the beats wait.
+   * - A priori beats offered after a stream's last beat, while the pass that reads it runs
+     - ``apr_ready`` is low, and the beats wait until the pass has finished.
    * - A beat without ``apr_first`` or ``apr_stop`` when the link expects a first beat
      - It is accepted and discarded, and ERRORS bit 2 is set.
    * - ``apr_first`` in the middle of a stream
@@ -251,6 +289,9 @@ Where requests meet
    * - ``apr_stop`` in the middle of a stream
      - It is taken as an ordinary beat of the stream and its data is written. The sector ends only by an
        ``apr_stop`` beat in place of a first beat.
+   * - A beat with both ``apr_first`` and ``apr_stop``
+     - When the link waits for a first beat, it is a stop beat and ends the sector. In the middle of a stream it
+       restarts the stream as ``apr_first`` does.
    * - A sector offered while passes of the previous sector run
      - It is written into the next bank while ``smp_ready`` is high. After its last beat ``smp_ready`` falls until
        its pass 0 starts.
@@ -258,22 +299,28 @@ Where requests meet
      - It is accepted and discarded, and ERRORS bit 0 is set.
    * - ``smp_first`` in the middle of a sector
      - The partial sector is dropped, the sector restarts at position 0 with this beat, and ERRORS bit 1 is set.
+       TAPS and SCALE are captured again with this beat.
    * - A register access while the core is in reset
      - It ends with ``reg_slverr`` and has no effect.
    * - A register access in progress when the core reset is asserted
      - The core takes no access after the first ``clk`` edge that follows the fall of ``rst_n``. An access that it
        took up to that edge ends normally if the port sees its acknowledge before it sees the reset, and a read
-       then returns the value read before the reset. Its write is then cleared by the reset. Any other access ends
-       with ``reg_slverr`` once the port sees the reset, up to about 3 ``reg_clk`` cycles after ``rst_n`` falls.
+       then returns the value read before the reset. Any other access ends with ``reg_slverr``, with ``reg_ready``
+       high at the 4th or 5th ``reg_clk`` edge after ``rst_n`` falls. A write taken by the core may end either way,
+       and the reset then clears it.
    * - ``apr_first`` in the middle of a stream after the pass that reads it has started
      - The stream restarts at position 0 and ERRORS bit 3 is set. The running pass stalls until the restarted stream
        has written the words it needs, but it has already read earlier positions of the old stream, so its extrinsic
-       values are not defined. The LDPC decoder must not restart a stream in this way.
-   * - A register access that starts in the first cycles after ``rst_n`` rises
+       values are not defined. The pass start cannot be seen at the ports, so the LDPC decoder must not restart a
+       stream after its position 143 has been taken.
+   * - A register access whose access phase starts at one of the first 4 ``reg_clk`` edges after ``rst_n`` rises
      - It ends with ``reg_slverr`` and no effect while the port still sees the core in reset, else normally. Which
-       one depends on the phase of the two clocks, so the order is free, and a write is made exactly once or not at all.
+       one depends on the phase of the two clocks, and a write is made exactly once or not at all. From the 5th
+       edge on, every access ends normally.
    * - A register access during a register-port reset
-     - ``reg_ready`` stays low. An access already handed to the core is made once or not at all.
+     - ``reg_ready`` stays low, and the master keeps its access. The port issues the access again after the reset,
+       so one that had already reached the core is made twice. A write of TAPS or SCALE ends with the same value,
+       but a second ERRORS clear can also clear an event that came between the two.
    * - A register access that starts in the first cycle after ``reg_rst_n`` rises
      - ``reg_ready`` stays low until the port has left reset, and then the access completes normally.
 
@@ -283,8 +330,9 @@ Resets
 A core reset alone clears the engines, the scheduler, the sample distributor, both links, the extrinsic FIFO and
 the register file, and leaves the register port running. The data registers of the metric exchange and of the FIFO
 keep their contents, but no value in them is used before it is written again. The sector in progress is lost, and the
-LDPC decoder must drop it too. After the reset the first sample beat accepted must carry ``smp_first`` and the first
-a priori beat of a pass ``apr_first``. Beats without the marker are discarded.
+LDPC decoder must drop it too. After the reset the first sample beat accepted must carry ``smp_first``, and sample
+beats without it are discarded. The a priori link stays closed until the first pass after the reset has finished,
+and then discards beats until one with ``apr_first`` or ``apr_stop``.
 
 ``smp_ready``, ``apr_ready``, ``ext_valid`` and ``ext_first`` fall as soon as ``rst_n`` falls, before the next
 ``clk`` edge, and stay low until the reset has ended, so no beat is transferred at a ``clk`` edge at which ``rst_n``

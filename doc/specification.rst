@@ -256,8 +256,12 @@ Latency and pass length
 
 Counted from the first sample read (run cycle 0) the latency is 139 cycles, within the limit of 141. The last value
 (position 4607) is at the output during run cycle 4746, so without stalls it reaches the pin 4,747 cycles after
-``ctl_start``. The top adds its own register stages before the engines and after them, and the
-pass length at the top ports is measured by the top-level testbench.
+``ctl_start``. The top adds its own register stages before the engines and after them.
+
+At the top ports a pass must end within 4,800 cycles. It is counted, with ``ext_ready`` held high, from the last
+port event that the pass waits for to the pass's last extrinsic beat. For pass 0 that event is the later of the
+sector's last sample beat and the previous sector's stop beat. For a later pass it is the later of the previous
+pass's last extrinsic beat and the a priori beat of position 143. The top-level testbench measures this length.
 
 Boundary metrics
 ~~~~~~~~~~~~~~~~
@@ -420,10 +424,11 @@ extrinsic units, so neither the bank's contents after reset nor an earlier secto
 A priori link
 ~~~~~~~~~~~~~
 
-The a priori link is closed while a pass runs, because the pass may still read the bank. When every engine reports
-the pass done, the link opens and waits for a first beat. A beat with ``apr_first`` starts the stream of 4,608 beats
-for the next pass. A beat with ``apr_stop`` ends the sector. Each beat carries one value for each engine at the same
-segment position.
+When every engine reports a pass done, the link opens and waits for a first beat. A beat with ``apr_first`` starts
+the stream of 4,608 beats for the next pass, and the link stays open for the rest of the stream while that pass
+runs. The stream's last beat closes the link until the pass is done, because the pass may still read the bank. A
+beat with ``apr_stop`` ends the sector and closes the link until pass 0 of the next sector is done. Each beat carries
+one value for each engine at the same segment position.
 
 Taps and scale
 ~~~~~~~~~~~~~~
@@ -436,7 +441,7 @@ never in the middle of a pass.
 Wordlengths
 -----------
 
-Samples, a priori values and extrinsic values are 6 bits, fixed by the interfaces. State metrics are 10 bits with
+Samples, a priori values, extrinsic values and taps are 6-bit two's-complement numbers, fixed by the interfaces. State metrics are 10 bits with
 modulo normalization, which gives the 160-bit metric buses. Two candidates in one compare differ by at most the
 metric spread over four steps of channel memory plus one branch metric, five branch metrics in all. That must stay
 below 512, so the branch metric is limited to 102. In the LLR unit the metrics are taken relative to state 0, and
@@ -552,10 +557,13 @@ release, and clears only its own domain. The engines' ``rst_n`` is synchronous, 
      - the register port and its half of the request and acknowledge handshake
 
 A core reset alone leaves the register port running. While the core is in reset, an access ends with
-``reg_slverr`` and has no effect. After the reset the sample distributor and the a priori link discard beats until
-a marked first beat arrives, and the LDPC decoder must drop the sector in progress. A register-port reset alone
+``reg_slverr`` and has no effect. After the reset the sample distributor discards beats until one with
+``smp_first`` arrives. The a priori link stays closed until the first pass after the reset is done, and then discards
+beats until a marked one arrives. The LDPC decoder must drop the sector in progress. A register-port reset alone
 leaves the core running. The core half of the handshake sees the request fall and drops its acknowledge, and the
-next request starts only when the acknowledge is seen low, so no write is lost or repeated.
+next request starts only when the acknowledge is seen low. A master keeps its access while ``reg_ready`` is low, so
+an access held through a register-port reset is issued again after it, and a write that had already reached the
+core is made twice.
 
 The 32 ``clk`` cycles cover the synchronizer, the register stages that carry the engines' reset and the clock
 gate's forced enable, with a margin for the stages added by the layout. The 4 ``reg_clk`` cycles cover the port's

@@ -229,6 +229,15 @@ def main():
     write_top_case(os.path.join(args.out, "top", "short"), seed, [single])
     print_figures("short sector 0", figures(single["results"], single["bits"], single["apriori"]))
 
+    # A sector whose first beat meets a core reset runs at the register reset values
+    print("top case reset: 1 sector at TAPS 0, SCALE 3", flush=True)
+    rng = np.random.default_rng([seed, 12])
+    cleared = make_sector(rng, "channel", channel.DEFAULT_TAPS, 3, 2)
+    cleared["taps"] = (0, 0, 0, 0, 0)
+    cleared = run_sector(cleared)
+    write_top_case(os.path.join(args.out, "top", "reset"), seed, [cleared])
+    print_figures("reset sector 0", figures(cleared["results"], cleared["bits"], cleared["apriori"]))
+
     print("wrote %s, %.2f MB" % (args.out, folder_size(args.out) / 1e6))
 
 

@@ -35,6 +35,7 @@ module trellis_det_tb;
   localparam logic [9:0] ADDR_ERRORS = 10'h018;
   localparam logic [31:0] ID_VALUE = 32'h5444_0100;
   localparam logic [31:0] SCALE_RESET = 32'h0000_0003;
+  localparam logic [31:0] TAPS_MARK = 32'h02ab_cdef;
 
   // Ports
   logic clk = 1'b0;
@@ -132,7 +133,7 @@ module trellis_det_tb;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 25) $display("ERROR at cycle %0d: %s", cycle, message);
+    if (error_count <= 25) $display("ERROR at cycle %0d, %0.3f ns: %s", cycle, $realtime, message);
     if (error_count == 25) $display("further errors are counted only");
   endfunction
 
@@ -341,6 +342,13 @@ module trellis_det_tb;
   bit reg_in_reset = 1'b1;
   longint reg_reset_edge = 0;
   longint ext_grace_until = 3;
+  realtime core_fall_time = 0.0;
+  realtime reg_fall_time = 0.0;
+  int core_low_edges = 0;
+  int reg_low_edges = 0;
+  bit [2:0] core_reset_flagged = '0;
+  bit reg_reset_flagged = 1'b0;
+  longint smp_first_cycle = -1;
 
   function automatic int plan_index(int feed, int pass);
     return feed * MAX_PASSES + pass;
@@ -474,12 +482,50 @@ module trellis_det_tb;
     return 1'b0;
   endfunction
 
+  // Note each reset fall, whichever task drives it
+  always @(negedge rst_n) begin
+    core_fall_time = $realtime;
+    core_low_edges = 0;
+    core_reset_flagged = '0;
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_fall_time = $realtime;
+    reg_low_edges = 0;
+    reg_reset_flagged = 1'b0;
+  end
+
+  // A reset held low from time zero is judged from the third edge, as the flops start unknown. Once a reset has
+  // fallen, every edge while it is low is judged.
+  function automatic bit core_reset_judged();
+    if (rst_n !== 1'b0) return 1'b0;
+    if (core_fall_time > 0.0) return core_fall_time < $realtime;
+    return cycle >= 3;
+  endfunction
+
+  function automatic bit reg_reset_judged();
+    if (reg_rst_n !== 1'b0) return 1'b0;
+    if (reg_fall_time > 0.0) return reg_fall_time < $realtime;
+    return reg_cycle >= 3;
+  endfunction
+
   always @(posedge clk) begin
     // Readies and valid in reset
-    if (rst_n === 1'b0 && cycle >= core_reset_edge + 3) begin
-      if (smp_ready !== 1'b0) fail("smp_ready not low in core reset");
-      if (apr_ready !== 1'b0) fail("apr_ready not low in core reset");
-      if (ext_valid !== 1'b0) fail("ext_valid not low in core reset");
+    if (rst_n === 1'b0) core_low_edges++;
+    // Report each output once a reset, at its first bad edge
+    if (core_reset_judged()) begin
+      if (smp_ready !== 1'b0 && !core_reset_flagged[0]) begin
+        core_reset_flagged[0] = 1'b1;
+        fail($sformatf("smp_ready %b at clk edge %0d of the core reset", smp_ready, core_low_edges));
+      end
+      if (apr_ready !== 1'b0 && !core_reset_flagged[1]) begin
+        core_reset_flagged[1] = 1'b1;
+        fail($sformatf("apr_ready %b at clk edge %0d of the core reset", apr_ready, core_low_edges));
+      end
+      if (ext_valid !== 1'b0 && !core_reset_flagged[2]) begin
+        core_reset_flagged[2] = 1'b1;
+        fail($sformatf("ext_valid %b at clk edge %0d of the core reset", ext_valid, core_low_edges));
+      end
     end
 
     // Known outputs once out of reset
@@ -511,6 +557,7 @@ module trellis_det_tb;
       sample_beats_taken++;
       last_progress_cycle = cycle;
       if (first_sample_cycle < 0) first_sample_cycle = cycle;
+      if (smp_first) smp_first_cycle = cycle;
     end
     if (apr_valid && apr_ready === 1'b1) begin
       apr_beats_taken++;
@@ -519,8 +566,11 @@ module trellis_det_tb;
   end
 
   always @(posedge reg_clk) begin
-    if (reg_rst_n === 1'b0 && reg_cycle >= reg_reset_edge + 3 && reg_ready !== 1'b0)
-      fail("reg_ready not low in register-port reset");
+    if (reg_rst_n === 1'b0) reg_low_edges++;
+    if (reg_reset_judged() && reg_ready !== 1'b0 && !reg_reset_flagged) begin
+      reg_reset_flagged = 1'b1;
+      fail($sformatf("reg_ready %b at reg_clk edge %0d of the register-port reset", reg_ready, reg_low_edges));
+    end
   end
 
   // Sample driver
@@ -941,7 +991,6 @@ module trellis_det_tb;
     rst_n = 1'b0;
     core_in_reset = 1'b1;
     core_reset_edge = cycle;
-    ext_grace_until = cycle + 3;
     drop_plan();
   endtask
 
@@ -1540,6 +1589,307 @@ module trellis_det_tb;
     reg_expect(ADDR_ERRORS, sector_passes[feed_sector[f]] > 1 ? 32'ha : 32'h2, '1);
   endtask
 
+  // Holds rst_n low for its minimum length from a point within the cycle, with the senders left running
+  task automatic core_reset_pulse();
+    rst_n = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_edge = cycle;
+    repeat (MIN_CORE_RESET) @(posedge clk);
+    clk_step();
+    core_reset_release();
+  endtask
+
+  // A sector's first beat offered as rst_n falls waits through the reset, and the sector then runs at the
+  // register reset values
+  task automatic sample_beat_meets_reset(realtime delay);
+    int f;
+    longint taken_before;
+    realtime offered;
+    logic [31:0] value;
+
+    // Configure values that the reset clears, then settle with both banks empty
+    reg_write_ok(ADDR_TAPS, 32'h010c_82c6);
+    reg_write_ok(ADDR_SCALE, 32'h0000_0005);
+    wait_settled(100);
+    if (smp_ready !== 1'b1) fail("smp_ready low with both banks empty");
+
+    f = queue_feed(0);
+    feed_config_ready[f] = 1'b1;
+    traffic_stop = 1'b0;
+    fork
+      sample_process(f, f);
+      ldpc_process(f, f);
+    join_none
+
+    // Drop rst_n within the cycle in which the first beat is offered
+    wait (smp_valid === 1'b1);
+    offered = $realtime;
+    taken_before = sample_beats_taken;
+    #(delay);
+    $display("[%0d] core reset %0.3f ns after the first sample beat was offered", cycle, $realtime - offered);
+    core_reset_pulse();
+    if (sample_beats_taken != taken_before)
+      fail($sformatf("%0d sample beats taken in the core reset", sample_beats_taken - taken_before));
+
+    wait (feed_first_taken[f] || error_count >= 50);
+    if (smp_first_cycle < core_release_cycle)
+      fail($sformatf("first sample beat taken at clk edge %0d of the core reset",
+                     smp_first_cycle - core_reset_edge + 1));
+    else
+      $display("[%0d] first sample beat taken at clk edge %0d after the release", cycle,
+               smp_first_cycle - core_release_cycle + 1);
+
+    // Check that no beat was discarded, and give up the sector if its first beat was
+    wait (feed_samples_done[f] || error_count >= 50);
+    reg_read(ADDR_ERRORS, value);
+    if (value !== 32'h0) fail($sformatf("ERRORS %08h after the sector's last sample beat", value));
+    if (value[0] !== 1'b0) begin
+      stop_traffic();
+      drop_plan();
+      return;
+    end
+
+    wait_traffic(f);
+    reg_expect(ADDR_ERRORS, 32'h0, '1);
+    reg_expect(ADDR_SECTORS, 32'h1, '1);
+    reg_expect(ADDR_PASSES, sector_passes[feed_sector[f]], '1);
+  endtask
+
+  // The link open as rst_n falls, with the answer's first beat just offered. In one variant apr_ready is high at
+  // the edge before the offer, in the other it would be high at the edge after it.
+  task automatic apriori_beat_meets_reset(bit high_before, realtime delay);
+    int f;
+    longint deadline;
+    longint taken_before;
+
+    f = queue_feed(0);
+    write_sector_config(feed_sector[f]);
+    feed_config_ready[f] = 1'b1;
+    ldpc_hold = 1'b1;
+    start_traffic(f, f);
+    wait_ext_beats(f, 0, PASS_BEATS);
+
+    // Wait for the link to open
+    deadline = cycle + 200;
+    do @(posedge clk); while (apr_ready !== 1'b1 && cycle < deadline && error_count < 50);
+    if (apr_ready !== 1'b1) begin
+      fail("a priori link did not open after pass 0");
+      ldpc_hold = 1'b0;
+      stop_traffic();
+      return;
+    end
+    if (!high_before) @(posedge clk);
+
+    // Offer the first beat of the next stream and drop rst_n within the cycle
+    #(clk_skew);
+    apr_data = apr_mem[apr_base[feed_sector[f]]][47:0];
+    apr_first = 1'b1;
+    apr_stop = 1'b0;
+    apr_valid = 1'b1;
+    taken_before = apr_beats_taken;
+    #(delay);
+    $display("[%0d] core reset %0.3f ns after an a priori beat was offered, apr_ready %0s", cycle, delay,
+             high_before ? "high before the offer" : "due after the offer");
+    core_reset_assert(1'b0);
+    repeat (MIN_CORE_RESET) @(posedge clk);
+    clk_step();
+    if (apr_beats_taken != taken_before)
+      fail($sformatf("%0d a priori beats taken in the core reset", apr_beats_taken - taken_before));
+
+    // Drop the sector, as the LDPC decoder does after a core reset
+    apr_valid = 1'b0;
+    apr_first = 1'b0;
+    core_reset_release();
+    ldpc_hold = 1'b0;
+    stop_traffic();
+    wait_settled(100);
+  endtask
+
+  // ext_valid high as rst_n falls, with the FIFO full behind a low ext_ready or with beats flowing
+  task automatic extrinsic_meets_reset(bit stalled, realtime delay);
+    int f;
+    longint deadline;
+
+    f = queue_feed(0);
+    write_sector_config(feed_sector[f]);
+    feed_config_ready[f] = 1'b1;
+    start_traffic(f, f);
+    wait_ext_beats(f, 0, 1000);
+    if (stalled) begin
+      ext_hold = 1'b1;
+      repeat (64) @(posedge clk);
+    end
+
+    // Wait for an edge with a beat shown
+    deadline = cycle + 200;
+    do @(posedge clk); while (ext_valid !== 1'b1 && cycle < deadline && error_count < 50);
+    if (ext_valid !== 1'b1) fail("ext_valid not high before the core reset");
+    #(clk_skew + delay);
+    $display("[%0d] core reset %0.3f ns after the drive point, ext_valid high and ext_ready %0s", cycle, delay,
+             stalled ? "held low" : "high");
+    core_reset_assert(1'b0);
+    repeat (MIN_CORE_RESET) @(posedge clk);
+    clk_step();
+    core_reset_release();
+    ext_hold = 1'b0;
+    stop_traffic();
+    wait_settled(100);
+  endtask
+
+  task automatic test_beat_reset();
+    realtime delay;
+    power_up(40, 6);
+    manual_config = 1'b1;
+    if (sector_taps[0] != 0 || sector_shift[0] != SCALE_RESET[2:0] || sector_passes[0] < 2) begin
+      fail("the case's first sector must be at the register reset values and have a second pass");
+      return;
+    end
+
+    // Reset with the link open or with extrinsic beats shown
+    apriori_beat_meets_reset(1'b1, 0.001 * real'(random_range(1, 500)));
+    apriori_beat_meets_reset(1'b0, 0.001 * real'(random_range(1, 500)));
+    extrinsic_meets_reset(1'b1, 0.001 * real'(random_range(1, 500)));
+    extrinsic_meets_reset(1'b0, 0.001 * real'(random_range(1, 500)));
+
+    // Reset with a sector's first beat offered, at both ends of the window and twice within it
+    for (int k = 0; k < 4; k++) begin
+      delay = k == 0 ? 0.001 : k == 1 ? 0.5 : 0.001 * real'(random_range(2, 499));
+      sample_beat_meets_reset(delay);
+    end
+  endtask
+
+  // reg_ready that rose at edge R0 must be low at R1 when reg_rst_n falls between them
+  task automatic test_reg_ready_reset();
+    realtime delay;
+    realtime rose;
+    int waits;
+
+    power_up(40, 6);
+    for (int point = 0; point <= 5; point++) begin
+      delay = 1.25 + 0.25 * point;
+      reg_acquire();
+      reg_sel = 1'b1;
+      reg_enable = 1'b0;
+      reg_write = 1'b0;
+      reg_addr = ADDR_ID;
+      reg_wdata = random32();
+      reg_step();
+      reg_enable = 1'b1;
+
+      // Find R0 by the flop's output just after each edge
+      waits = 0;
+      do begin
+        @(posedge reg_clk);
+        rose = $realtime;
+        #(0.01);
+        waits++;
+      end while (reg_ready !== 1'b1 && waits < 400);
+      if (reg_ready !== 1'b1) begin
+        fail("read of ID got no reg_ready");
+        reg_sel = 1'b0;
+        reg_enable = 1'b0;
+        reg_busy = 1'b0;
+        continue;
+      end
+
+      #(rose + delay - $realtime);
+      reg_reset_assert(1'b0);
+      $display("[%0d] reg_rst_n falls %0.3f ns after reg_ready rose", cycle, $realtime - rose);
+      @(posedge reg_clk);
+      if (reg_ready !== 1'b0)
+        fail($sformatf("reg_ready %b at R1, with reg_rst_n low since %0.3f ns after R0", reg_ready, delay));
+      #(reg_skew);
+      reg_sel = 1'b0;
+      reg_enable = 1'b0;
+      repeat (MIN_REG_RESET - 1) @(posedge reg_clk);
+      reg_step();
+      reg_reset_release();
+      reg_busy = 1'b0;
+      reg_expect(ADDR_ID, ID_VALUE, '1);
+    end
+  endtask
+
+  // One read of TAPS with rst_n falling delay after its setup edge R0
+  task automatic read_meets_reset(realtime delay, inout int normal, inout int errors);
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    realtime asserted;
+    realtime ended;
+
+    reg_write_ok(ADDR_TAPS, TAPS_MARK);
+    reg_acquire();
+    fork
+      begin
+        reg_transfer(1'b0, ADDR_TAPS, 32'h0, value, slverr, done);
+        ended = $realtime - reg_skew;
+      end
+      begin
+        @(posedge reg_clk);
+        #(delay);
+        core_reset_assert(1'b0);
+        asserted = $realtime;
+        repeat (MIN_CORE_RESET) @(posedge clk);
+        clk_step();
+        core_reset_release();
+      end
+    join
+    reg_busy = 1'b0;
+
+    // Judge the end
+    $display("[%0d] rst_n %0.2f ns after R0: %0s", cycle, delay,
+             !done ? "no end" : slverr ? "reg_slverr" : $sformatf("rdata %08h, %0.2f ns from the fall", value,
+                                                                 ended - asserted));
+    if (!done) fail($sformatf("read of TAPS with rst_n falling %0.2f ns after R0 did not end", delay));
+    else if (slverr) errors++;
+    else if (value !== TAPS_MARK)
+      fail($sformatf("read of TAPS with rst_n falling %0.2f ns after R0 ended normally with %08h", delay, value));
+    else if (ended > asserted + 4.0 * reg_period)
+      fail($sformatf("read of TAPS ended normally %0.2f ns after rst_n fell", ended - asserted));
+    else normal++;
+
+    // The reset leaves TAPS cleared
+    wait_settled(40);
+    reg_expect(ADDR_TAPS, 32'h0, '1);
+  endtask
+
+  // A read of TAPS with rst_n falling at each quarter nanosecond of the access
+  task automatic test_read_reset();
+    logic [31:0] value;
+    bit slverr;
+    bit done;
+    int points;
+    int normal;
+    int errors;
+
+    power_up(40, 6);
+
+    // Measure one read to size the sweep
+    reg_write_ok(ADDR_TAPS, TAPS_MARK);
+    reg_acquire();
+    reg_transfer(1'b0, ADDR_TAPS, 32'h0, value, slverr, done);
+    reg_busy = 1'b0;
+    if (!done || slverr || value !== TAPS_MARK)
+      fail($sformatf("read of TAPS before the sweep: %08h slverr %b", value, slverr));
+    points = int'(real'(reg_transfer_cycles) * reg_period / 0.25) + 1;
+    $display("[%0d] a read takes %0d reg_clk edges; sweeping rst_n over %0d points from 0 to %0.2f ns after R0",
+             cycle, reg_transfer_cycles, points, 0.25 * (points - 1));
+
+    // Visit the points coarse to fine, so that a run cut short still spans the access
+    normal = 0;
+    errors = 0;
+    for (int stride = 8; stride >= 1; stride /= 2) begin
+      for (int point = 0; point < points; point += stride) begin
+        if (stride < 8 && point % (2 * stride) == 0) continue;
+        read_meets_reset(0.25 * point, normal, errors);
+      end
+    end
+
+    $display("read of TAPS across a core reset: %0d points, %0d ended normally with %08h, %0d with reg_slverr",
+             points, normal, TAPS_MARK, errors);
+    if (normal == 0 || errors == 0) fail("the sweep did not see both a normal end and a reg_slverr end");
+  endtask
+
   // Watchdog
   initial begin
     wait (cycle > 0);
@@ -1560,6 +1910,7 @@ module trellis_det_tb;
     if ($value$plusargs("case=%s", case_name)) begin end
     if ($value$plusargs("seed=%d", value)) seed = value;
     if ($value$plusargs("sectors=%d", value)) run_sectors = value;
+    if (test_name == "beat_reset") max_cycles = 400000;
     if ($value$plusargs("max_cycles=%d", value)) max_cycles = value;
     if ($value$plusargs("period_ns=%f", period)) clk_period = period;
     rng = 32'h9e37_79b9 ^ (seed * 32'h0001_0dcd);
@@ -1592,6 +1943,9 @@ module trellis_det_tb;
       "resets": test_resets();
       "markers": test_markers();
       "full_start": test_full_start();
+      "beat_reset": test_beat_reset();
+      "reg_ready_reset": test_reg_ready_reset();
+      "read_reset": test_read_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (plan_head < plan_count) fail($sformatf("%0d passes still expected at the end", plan_count - plan_head));

@@ -74,10 +74,7 @@
       "+test=resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=markers +seed=8",
       "+test=markers +seed=9 +case=short",
-      "+test=full_start +case=short +seed=10",
-      "+test=beat_reset +case=reset +seed=11",
-      "+test=reg_ready_reset +seed=12",
-      "+test=read_reset +seed=13"
+      "+test=full_start +case=short +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

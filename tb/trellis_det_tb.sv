@@ -100,6 +100,7 @@ module trellis_det_tb;
 
   // Run settings
   string test_name = "workload";
+  int tests_left = 0;
   string case_name = "workload";
   int seed = 1;
   int run_sectors = 0;
@@ -127,14 +128,18 @@ module trellis_det_tb;
   endfunction
 
   // Errors
+  // Each test of a run shows its own first 25 errors and gives up at its 50th.
+  localparam int ERROR_LIMIT = 50;
   int error_count = 0;
+  int test_error_count = 0;
   longint cycle = 0;
   longint reg_cycle = 0;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 25) $display("ERROR at cycle %0d, %0.3f ns: %s", cycle, $realtime, message);
-    if (error_count == 25) $display("further errors are counted only");
+    test_error_count++;
+    if (test_error_count <= 25) $display("ERROR at cycle %0d, %0.3f ns: %s", cycle, $realtime, message);
+    if (test_error_count == 25) $display("further errors are counted only");
   endfunction
 
   task automatic finish_bench();
@@ -396,6 +401,26 @@ module trellis_det_tb;
     chain_feed = -1;
     for (int f = 0; f < feed_count; f++) feed_ended[f] = 1'b1;
   endfunction
+
+  // Loads another case between two tests of a run
+  task automatic use_case(string name);
+    if (name == case_name) return;
+    if (plan_head < plan_count || drivers_active != 0) begin
+      fail($sformatf("case %s asked for with %0d passes still expected and %0d senders running", name,
+                     plan_count - plan_head, drivers_active));
+      return;
+    end
+
+    // Clear the feeds and the plan, which index the old case's sectors
+    feed_count = 0;
+    chain_feed = -1;
+    plan_count = 0;
+    plan_head = 0;
+    plan_beat = 0;
+
+    case_name = name;
+    load_case();
+  endtask
 
   // Extrinsic checker
   logic ext_held = 1'b0;
@@ -951,14 +976,14 @@ module trellis_det_tb;
   endtask
 
   task automatic wait_traffic(int last_feed);
-    while (!(feed_ended[last_feed] && plan_head >= plan_count) && error_count < 50) begin
+    while (!(feed_ended[last_feed] && plan_head >= plan_count) && test_error_count < ERROR_LIMIT) begin
       @(posedge clk);
       if (cycle > last_progress_cycle + 30000) begin
         fail($sformatf("no beat moved for 30000 cycles (%0d passes left)", plan_count - plan_head));
         break;
       end
     end
-    wait (drivers_active == 0 || error_count >= 50);
+    wait (drivers_active == 0 || test_error_count >= ERROR_LIMIT);
     repeat (200) @(posedge clk);
   endtask
 
@@ -969,7 +994,7 @@ module trellis_det_tb;
   endtask
 
   task automatic wait_ext_beats(int f, int p, int beats);
-    while (pass_beats_seen[plan_index(f, p)] < beats && error_count < 50) begin
+    while (pass_beats_seen[plan_index(f, p)] < beats && test_error_count < ERROR_LIMIT) begin
       @(posedge clk);
       if (cycle > last_progress_cycle + 30000) begin
         fail("no progress while waiting for extrinsic beats");
@@ -979,7 +1004,7 @@ module trellis_det_tb;
   endtask
 
   task automatic wait_sample_beats(int f);
-    wait (feed_first_taken[f] || error_count >= 50);
+    wait (feed_first_taken[f] || test_error_count >= ERROR_LIMIT);
   endtask
 
   // Resets
@@ -1031,8 +1056,13 @@ module trellis_det_tb;
     repeat (cycles) @(posedge clk);
   endtask
 
-  // Resets at power-up, both held low from time zero
+  // Resets at power-up, both held low from time zero. A later test of the run finds both released and the block
+  // idle, and only lets it settle.
   task automatic power_up(int core_cycles, int reg_cycles);
+    if (!core_in_reset && !reg_in_reset) begin
+      wait_settled(20);
+      return;
+    end
     fork
       begin
         repeat (reg_cycles) @(posedge reg_clk);
@@ -1046,6 +1076,45 @@ module trellis_det_tb;
       end
     join
     wait_settled(20);
+  endtask
+
+  // Leaves the block idle with both resets released for the run's next test
+  task automatic next_test(string name);
+    // A test that failed may leave traffic and passes in flight, which both resets clear
+    if (test_error_count > 0) begin
+      $display("[%0d] test %s failed; both resets before test %s", cycle, test_name, name);
+      core_reset(MIN_CORE_RESET, 1'b0);
+      stop_traffic();
+      reg_step();
+      reg_reset_assert(1'b0);
+      repeat (MIN_REG_RESET) @(posedge reg_clk);
+      reg_step();
+      reg_reset_release();
+      reg_busy = 1'b0;
+      wait_settled(100);
+    end
+
+    // Check that the block is idle
+    if (plan_head < plan_count) fail($sformatf("%0d passes still expected before test %s", plan_count - plan_head,
+                                               name));
+    if (drivers_active != 0 || reg_busy || core_in_reset || reg_in_reset)
+      fail($sformatf("block not idle before test %s: %0d senders, port busy %b, resets %b%b", name, drivers_active,
+                     reg_busy, rst_n, reg_rst_n));
+
+    // Restore the traffic settings
+    traffic_stop = 1'b0;
+    manual_config = 1'b0;
+    ldpc_hold = 1'b0;
+    ext_hold = 1'b0;
+    timing_checked = 1'b1;
+    status_probes = 1'b0;
+    smp_gap_percent = 0;
+    apr_mode = 0;
+    ext_mode = 0;
+
+    test_name = name;
+    test_error_count = 0;
+    $display("[%0d] test %s", cycle, test_name);
   endtask
 
   // Tests
@@ -1120,7 +1189,7 @@ module trellis_det_tb;
 
     // Release it once the next pass has been given its first words
     deadline = cycle + 20000;
-    while (word7_cycle[plan_index(f, 1)] < 0 && cycle < deadline && error_count < 50) clk_step();
+    while (word7_cycle[plan_index(f, 1)] < 0 && cycle < deadline && test_error_count < ERROR_LIMIT) clk_step();
     if (word7_cycle[plan_index(f, 1)] < 0) fail("a priori word 7 of pass 1 not taken while ext_ready was low");
     repeat (64) clk_step();
     ext_hold = 1'b0;
@@ -1223,7 +1292,7 @@ module trellis_det_tb;
     feed_config_ready[f1] = 1'b1;
 
     // Hold the LDPC answer until the next sector is complete
-    wait (feed_samples_done[f1] || error_count >= 50);
+    wait (feed_samples_done[f1] || test_error_count >= ERROR_LIMIT);
     wait_ext_beats(f0, 0, PASS_BEATS);
     wait_settled(100);
     reg_expect(ADDR_STATUS, 32'h0000_0006, 32'h0000_000f);
@@ -1631,7 +1700,7 @@ module trellis_det_tb;
     if (sample_beats_taken != taken_before)
       fail($sformatf("%0d sample beats taken in the core reset", sample_beats_taken - taken_before));
 
-    wait (feed_first_taken[f] || error_count >= 50);
+    wait (feed_first_taken[f] || test_error_count >= ERROR_LIMIT);
     if (smp_first_cycle < core_release_cycle)
       fail($sformatf("first sample beat taken at clk edge %0d of the core reset",
                      smp_first_cycle - core_reset_edge + 1));
@@ -1640,7 +1709,7 @@ module trellis_det_tb;
                smp_first_cycle - core_release_cycle + 1);
 
     // Check that no beat was discarded, and give up the sector if its first beat was
-    wait (feed_samples_done[f] || error_count >= 50);
+    wait (feed_samples_done[f] || test_error_count >= ERROR_LIMIT);
     reg_read(ADDR_ERRORS, value);
     if (value !== 32'h0) fail($sformatf("ERRORS %08h after the sector's last sample beat", value));
     if (value[0] !== 1'b0) begin
@@ -1671,7 +1740,7 @@ module trellis_det_tb;
 
     // Wait for the link to open
     deadline = cycle + 200;
-    do @(posedge clk); while (apr_ready !== 1'b1 && cycle < deadline && error_count < 50);
+    do @(posedge clk); while (apr_ready !== 1'b1 && cycle < deadline && test_error_count < ERROR_LIMIT);
     if (apr_ready !== 1'b1) begin
       fail("a priori link did not open after pass 0");
       ldpc_hold = 1'b0;
@@ -1722,7 +1791,7 @@ module trellis_det_tb;
 
     // Wait for an edge with a beat shown
     deadline = cycle + 200;
-    do @(posedge clk); while (ext_valid !== 1'b1 && cycle < deadline && error_count < 50);
+    do @(posedge clk); while (ext_valid !== 1'b1 && cycle < deadline && test_error_count < ERROR_LIMIT);
     if (ext_valid !== 1'b1) fail("ext_valid not high before the core reset");
     #(clk_skew + delay);
     $display("[%0d] core reset %0.3f ns after the drive point, ext_valid high and ext_ready %0s", cycle, delay,
@@ -1878,8 +1947,8 @@ module trellis_det_tb;
     // Visit the points coarse to fine, so that a run cut short still spans the access
     normal = 0;
     errors = 0;
-    for (int stride = 8; stride >= 1; stride /= 2) begin
-      for (int point = 0; point < points; point += stride) begin
+    for (int stride = 8; stride >= 1 && test_error_count < ERROR_LIMIT; stride /= 2) begin
+      for (int point = 0; point < points && test_error_count < ERROR_LIMIT; point += stride) begin
         if (stride < 8 && point % (2 * stride) == 0) continue;
         read_meets_reset(0.25 * point, normal, errors);
       end
@@ -1897,20 +1966,44 @@ module trellis_det_tb;
       @(posedge clk);
       if (cycle > last_progress_cycle + 40000) fail("watchdog: nothing moved for 40000 cycles");
       if (cycle >= max_cycles) fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
-      if (cycle >= max_cycles || error_count >= 50 || cycle > last_progress_cycle + 40000) finish_bench();
+      if (cycle >= max_cycles || cycle > last_progress_cycle + 40000) finish_bench();
+
+      // A test that gives up ends the run unless another test follows
+      if (test_error_count >= ERROR_LIMIT && tests_left == 0) finish_bench();
     end
   end
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "reg_reset": test_reg_reset();
+      "resets": test_resets();
+      "markers": test_markers();
+      "full_start": test_full_start();
+      "beat_reset": begin
+        use_case("reset");
+        test_beat_reset();
+      end
+      "reg_ready_reset": test_reg_ready_reset();
+      "read_reset": test_read_reset();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   initial begin
     int value;
     real period;
+    string tests[$];
 
     // Read the run's settings
     if ($value$plusargs("test=%s", test_name)) begin end
     if ($value$plusargs("case=%s", case_name)) begin end
     if ($value$plusargs("seed=%d", value)) seed = value;
     if ($value$plusargs("sectors=%d", value)) run_sectors = value;
-    if (test_name == "beat_reset") max_cycles = 400000;
+    if (test_name == "beat_reset" || test_name == "core_reset") max_cycles = 400000;
     if ($value$plusargs("max_cycles=%d", value)) max_cycles = value;
     if ($value$plusargs("period_ns=%f", period)) clk_period = period;
     rng = 32'h9e37_79b9 ^ (seed * 32'h0001_0dcd);
@@ -1934,20 +2027,17 @@ module trellis_det_tb;
       status_process();
     join_none
 
+    // Tests of the run
     case (test_name)
-      "workload": test_workload();
-      "backpressure": test_backpressure();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "resets": test_resets();
-      "markers": test_markers();
-      "full_start": test_full_start();
-      "beat_reset": test_beat_reset();
-      "reg_ready_reset": test_reg_ready_reset();
-      "read_reset": test_read_reset();
-      default: fail($sformatf("unknown test %s", test_name));
+      "core_reset": tests = '{"core_reset", "read_reset", "beat_reset"};
+      "reg_reset": tests = '{"reg_reset", "reg_ready_reset"};
+      default: tests = '{test_name};
     endcase
+    foreach (tests[i]) begin
+      if (i > 0) next_test(tests[i]);
+      tests_left = tests.size() - 1 - i;
+      run_test(tests[i]);
+    end
     if (plan_head < plan_count) fail($sformatf("%0d passes still expected at the end", plan_count - plan_head));
     $display("[%0d] %0d sample, %0d a priori and %0d extrinsic beats", cycle, sample_beats_taken, apr_beats_taken,
              ext_beats_taken);

@@ -28,30 +28,30 @@ det_engine_eco,synth_cells,32313
 det_engine_eco,timed_endpoints,25980
 det_engine_eco,wire_length_um,350235
 trellis_det,bench_pass_cycles,4767
-trellis_det,cell_area_um2,2443.67
+trellis_det,cell_area_um2,2433.66
 trellis_det,core_area_um2,206229
 trellis_det,die_area_um2,216182
 trellis_det,excepted_endpoints,440
 trellis_det,exceptions,18
-trellis_det,hold_slack_ns,0.013104
+trellis_det,hold_slack_ns,0.01274
 trellis_det,max_delays_ns,1.176
 trellis_det,period_ns,1.176
-trellis_det,power_mw,381.856
-trellis_det,setup_slack_ns,0.128682
-trellis_det,synth_cells,8856
+trellis_det,power_mw,381.789
+trellis_det,setup_slack_ns,0.143586
+trellis_det,synth_cells,8852
 trellis_det,timed_endpoints,22714
-trellis_det,wire_length_um,414041
+trellis_det,wire_length_um,402512
 trellis_det_eco,bench_pass_cycles,4767
-trellis_det_eco,cell_area_um2,2525.91
+trellis_det_eco,cell_area_um2,2516.01
 trellis_det_eco,core_area_um2,206229
 trellis_det_eco,die_area_um2,216182
 trellis_det_eco,excepted_endpoints,440
 trellis_det_eco,exceptions,18
-trellis_det_eco,hold_slack_ns,0.013135
+trellis_det_eco,hold_slack_ns,0.013236
 trellis_det_eco,max_delays_ns,1.176
 trellis_det_eco,period_ns,1.176
-trellis_det_eco,power_mw,396.073
-trellis_det_eco,setup_slack_ns,0.117526
-trellis_det_eco,synth_cells,8856
+trellis_det_eco,power_mw,396.001
+trellis_det_eco,setup_slack_ns,0.131028
+trellis_det_eco,synth_cells,8852
 trellis_det_eco,timed_endpoints,22714
-trellis_det_eco,wire_length_um,415024
+trellis_det_eco,wire_length_um,403406

@@ -12,10 +12,12 @@ specification*.
 Deliveries
 ----------
 
-The block is delivered twice, once for each kit, and both deliveries of release 1.3 (commit f1a4475) are signed off,
+The block is delivered twice, once for each kit, and both deliveries of release 1.4 (commit 3216680) are signed off,
 on the strength of one ``make signoff`` run with ``--release`` from a clean checkout of that commit (the run record
-*Release 1.3*). Every figure in these notes comes from that run. Release 1.3 keeps the RTL, ports, pins and outlines
-of release 1.2 and adds spare cells to both levels (section *Spare cells*). Release 1.2 keeps the RTL, ports, pins and outlines
+*Release 1.4*). Every figure in these notes comes from that run. Release 1.4 keeps the ports, pins and outlines of
+release 1.3, repairs the top's outputs and register file in a reset (section *Resets*), and lays the top out again;
+the engine's layouts are release 1.3's. Release 1.3 keeps the RTL, ports, pins and outlines of release 1.2 and adds
+spare cells to both levels (section *Spare cells*). Release 1.2 keeps the RTL, ports, pins and outlines
 of release 1.1 (commit fae29d2) and changes its layouts: each engine port's buffer stands at its pin, no cell of the
 layout's don't-use list remains, and the top's clock branches are balanced on the routed wires. Its clock tree, timing
 views and figures therefore differ from release 1.1's. The original delivery is built on the installed ASAP7 kit. The
@@ -105,8 +107,8 @@ supply pins are the M9 straps of the top and the M5 straps of the engine, and th
      - M5
      - ``scan_in[e]`` and ``scan_out[e]`` of engine e's chain
 
-Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.3 have the
-same pins, which are those of releases 1.2, 1.1 and 1.0.1. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal
+Take the exact positions from the pin order file of the delivery that you use; both deliveries of release 1.4 have the
+same pins, which are those of releases 1.3, 1.2, 1.1 and 1.0.1. The pin shapes are 24 nm wide and 84 nm deep. The engine's signal
 pins all lie on its south edge, on M5, and face the spine in both rows.
 
 Clock
@@ -122,10 +124,10 @@ Your clock to the FIR front end and to the LDPC decoder must be balanced to the 
 budgets below count from the block's own clock arrival, so a neighbour register whose clock arrives at the same time
 gets the whole budget. The constraints take this reference from the layout itself, at the top register whose clock
 arrival (midway between early and late) lies nearest the mean over all the top's own registers. It therefore moves
-with every rebuild. For release 1.3 the top's sign-off runs give the mean clock arrival at its registers as below;
-the reference register lies nearest it.
+with every rebuild. For release 1.4 the port skew check of the top's sign-off runs gives the mean clock arrival at
+the top's port registers as below.
 
-.. list-table:: Mean clock arrival at the top's registers, release 1.3
+.. list-table:: Mean clock arrival at the top's port registers, release 1.4
    :header-rows: 1
 
    * - Clock
@@ -135,24 +137,24 @@ the reference register lies nearest it.
      - FF
    * - ``clk``
      - original
-     - 387.0 ps
-     - 299.2 ps
-     - 252.1 ps
+     - 374.8 ps
+     - 292.4 ps
+     - 248.4 ps
    * - ``clk``
      - updated
-     - 399.8 ps
-     - 309.5 ps
-     - 260.9 ps
+     - 386.7 ps
+     - 301.9 ps
+     - 256.5 ps
    * - ``reg_clk``
      - original
-     - 63.0 ps
-     - 47.3 ps
-     - 38.9 ps
+     - 64.7 ps
+     - 48.1 ps
+     - 39.3 ps
    * - ``reg_clk``
      - updated
-     - 64.0 ps
-     - 47.9 ps
-     - 39.4 ps
+     - 65.9 ps
+     - 48.9 ps
+     - 39.9 ps
 
 .. list-table:: Clock tree of ``clk`` at SS, from the pin to every register and SRAM
    :header-rows: 1
@@ -163,23 +165,23 @@ the reference register lies nearest it.
      - Updated delivery
    * - insertion delay, earliest sink
      -
-     - 404.3 ps
-     - 416.1 ps
+     - 386.9 ps
+     - 397.4 ps
    * - insertion delay, latest sink
      - 595 ps
-     - 461.9 ps
-     - 480.6 ps
+     - 444.2 ps
+     - 461.7 ps
    * - skew across the block
      - 100 ps (release 1.3: 70 ps)
-     - 57.6 ps
-     - 64.5 ps
+     - 57.3 ps
+     - 64.3 ps
    * - insertion delay of ``reg_clk``
      -
-     - 68.1 to 69.8 ps
-     - 69.1 to 70.8 ps
+     - 69.5 to 71.8 ps
+     - 70.7 to 73.3 ps
 
 The figures come from the flat clock tree check of ``make own-checks`` and ``make eco-own-checks`` in the clean run
-of release 1.3 (run record *Release 1.3*). The checks write them to ``figures_SS.txt`` of their flat timing folders.
+of release 1.4 (run record *Release 1.4*). The checks write them to ``figures_SS.txt`` of their flat timing folders.
 The insertion delay of 595 ps is shared as 280 ps from the top's pin to each engine pin, 260 ps inside an engine and
 55 ps held back for the kit update's wire capacitance.
 
@@ -323,7 +325,7 @@ each with its own tie cell, and every standard cell of a level has a whole group
    * - ``trellis_det``
      - 41
      - 410
-     - 2.75%
+     - 2.81%
 
 Each group holds two ``INVx2``, one each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
 ``XOR2x1``, ``XNOR2x1`` and the scan flip-flop ``SDFHx1``, all RVT, and a ``TIELOx1``. The instances are named
@@ -364,7 +366,7 @@ The block takes 3% of the supply as static drop on each rail, from the bump cont
 shares this as 0.5% inside the engine and 2.5% in the top. Drop in the package and in your grid above the bumps is
 outside this share.
 
-.. list-table:: Static drop at release 1.3, VDD and VSS
+.. list-table:: Static drop at release 1.4, VDD and VSS
    :header-rows: 1
 
    * - Figure
@@ -384,7 +386,7 @@ outside this share.
      - 2.006%, 1.570%
      - 2.077%, 1.624%
 
-The figures are those of the clean run of release 1.3: its whole sign-off runs and its own checks. The block
+The figures are those of the clean run of release 1.4: its whole sign-off runs and its own checks. The block
 draws 382 mW (original) and 396 mW (updated) at TT on the workload test of the top's sign-off run.
 
 Routing layers and keep-outs
@@ -413,22 +415,21 @@ edge pins and its M9 straps. Inside the block the top's rows stop 1 um short of 
 What is not signed off
 ----------------------
 
-Both deliveries of release 1.3 are signed off at both levels by its clean ``make signoff`` run: each of the four
+Both deliveries of release 1.4 are signed off at both levels by its clean ``make signoff`` run: each of the four
 sign-off runs in it, with ``--release``, ended SIGNOFF PASS, and the project's own checks and the ECO's change count
 passed on both deliveries. What you should know beyond that:
 
 - The kit update spends most of the setup slack of the engine: the updated delivery keeps +25.0 ps at SS in the
-  engine and +117.5 ps in the top, against +145.8 ps and +128.7 ps in the original delivery. The updated
-  top's figure is 3.5 ps under the floor that release 1.3 set itself (release 1.2's less 10 ps), on the path from
-  ``scan_in[4]`` into engine 4.
-- Hold at FF is +10.1 ps in the engine, +13.1 ps at the top and +10.1 ps flat in the original delivery, in
+  engine and +131.0 ps in the top, against +145.8 ps and +143.6 ps in the original delivery.
+- Hold at FF is +10.1 ps in the engine, +12.7 ps at the top and +10.1 ps flat in the original delivery, in
   both modes, with the constraints' 8 ps of hold uncertainty counted; the hold repair on the routed wires aims at
   10 ps and adds no more.
 - Every engine output port's slew at SS with the constraints' 10 fF port load is at most 185.2 ps in the original
   engine and 216.0 ps in the updated one, against the engine's 290 ps slew target. The constraints hold every port
   of both levels to the 320 ps limit, and the sign-off command's electrical check passes it at every level. If you
   load the engine's outputs with more than 10 fF, time them with your load.
-- Each level carries its spare cells in both deliveries. They are part of the netlist, the DEF and the GDS, with
+- Each level carries its spare cells in both deliveries (1.46% of the engine's placed cells and 2.81% of the
+  top's in the original delivery, 1.05% and 2.57% in the updated one). They are part of the netlist, the DEF and the GDS, with
   their inputs tied low and their outputs unconnected.
 - No test patterns and no fault coverage are delivered. Only the shift through every chain is checked.
 - Paths that touch an SRAM are timed with the kit's typical-only SRAM views at every corner, so their figures are

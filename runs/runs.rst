@@ -328,3 +328,43 @@ the cause and the fix of each run that decided something.
      - none over real tracks
      - 0 judged markers
      - 2,525.9 um\ :sup:`2` and 8 ECO engines, 7 (0.05%) changed beyond the replacements
+   * - release 1.4 (``runs/release_1_4.rst``)
+     - 3216680
+     - det_engine
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS with ``--release``; layout as release 1.3
+     - +145.8 ps
+     - 0
+     - +10.1 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 5,360.6 um\ :sup:`2`, 550 spares, 953 hold buffers
+   * - release 1.4
+     - 3216680
+     - trellis_det
+     - clean ``make signoff`` with ``--release``, SIGNOFF PASS with ``--release``
+     - +143.6 ps (flat +135.3 ps)
+     - 0
+     - +12.7 ps (FF, flat +10.1 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,433.7 um\ :sup:`2` and 8 engines, 410 spares, 242 hold buffers
+   * - release 1.4, kit-update ECO
+     - 3216680
+     - det_engine
+     - ECO on the release 1.4 database, SIGNOFF PASS with ``--release``
+     - +25.0 ps
+     - 0
+     - +10.3 ps (FF, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 6,243.9 um\ :sup:`2`, 855 (2.27%) changed beyond the replacements
+   * - release 1.4, kit-update ECO
+     - 3216680
+     - trellis_det
+     - ECO on the release 1.4 database, SIGNOFF PASS with ``--release``
+     - +131.0 ps (flat +24.8 ps)
+     - 0
+     - +13.2 ps (FF, flat +10.3 ps, both modes)
+     - none over real tracks
+     - 0 judged markers
+     - 2,516.0 um\ :sup:`2` and 8 ECO engines, 7 (0.05%) changed beyond the replacements

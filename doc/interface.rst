@@ -337,8 +337,8 @@ and then discards beats until one with ``apr_first`` or ``apr_stop``.
 ``smp_ready``, ``apr_ready``, ``ext_valid`` and ``ext_first`` fall as soon as ``rst_n`` falls, before the next
 ``clk`` edge, and stay low until the reset has ended, so no beat is transferred at a ``clk`` edge at which ``rst_n``
 is low. A sample or a priori beat that is offered as the reset begins waits through it like any other beat, and is
-taken once the port is ready again. An extrinsic beat that was shown and not taken is dropped with the sector, and
-``ext_data`` keeps its last value.
+taken once the port is ready again. An extrinsic beat that was shown and not taken is dropped with the sector.
+``ext_data`` is not defined while ``ext_valid`` is low.
 
 A register-port reset alone clears the port and its half of the handshake, and leaves the core running.
 ``reg_ready``, ``reg_slverr`` and ``reg_rdata`` fall as soon as ``reg_rst_n`` falls and stay low until the port has
